@@ -17,8 +17,9 @@ The worst path is the recovery check of the synchronized core reset, which
 fans out to 4,473 flops through a chain of placement buffers (-1.41 ns at
 ``u_tac.mbist_fail``); next come FIFO write data into the SRAM's setup
 window (-0.56 ns at ``u_fifo.u_sram_high``). Both are judged with ideal
-clocks and before the timing repair that follows the clock tree. The issue's placement target (no worse than -0.43 ns) is therefore
-not met at this stage. After the clock tree and its repair the same layout
+clocks and before the timing repair that follows the clock tree. The
+placement target of these runs, a worst slack no worse than 5% of the core
+period (-0.43 ns), is therefore not met at this stage. After the clock tree and its repair the same layout
 met setup with +0.51 ns at global routing, and sign-off on the routed layout
 measured +0.42 ns (R3), so no RTL change was made for it.
 
