@@ -38,7 +38,7 @@
   ],
   "bench": {
     "top": "ambd_tb",
-    "files": ["tb/ambd_tb.sv"],
+    "files": ["tb/ambd_mem_fault_pkg.sv", "tb/ambd_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

@@ -412,7 +412,8 @@ of the setup phase.
      - ``STATUS``
      - RO
      - 0x00000001
-     - [0] ``cfg_busy``: a configuration change has not yet reached the core.
+     - [0] ``cfg_busy``: set by a write to ``REGION`` or an ID register,
+       cleared once the core holds the values (section 5.2).
        [1] ``core_ready``: the core holds a valid configuration. Other bits 0
    * - 0x00C
      - ``DROPPED``
@@ -442,15 +443,28 @@ earlier. After a core reset they read 0 once the copy has been refreshed.
 5.2 Configuration transfer
 --------------------------
 
-``REGION`` and ``ID0`` to ``ID7`` reach the core as one 143-bit set. A write
-to any of them sets ``cfg_busy``. The core requests the set whenever it has
-no valid copy (after a core reset) or ``cfg_busy`` is seen; the APB side
-then loads a holding register, and the core captures it once the request is
-acknowledged. ``cfg_busy`` clears when that transfer completes, unless
-another write came after the holding register was loaded. The holding
-register has no reset and changes only while no transfer is in flight, so a
-reset of either domain during a transfer leaves the core with either the
-complete old set or the complete new one.
+``REGION`` and ``ID0`` to ``ID7`` reach the core as one 143-bit set. The
+set passes through a holding register on the APB side under a four-phase
+request and acknowledge handshake, and each handshake signal crosses through
+a two-stage synchronizer. A transfer takes these steps:
+
+1. A write to any of the registers sets ``cfg_busy`` at the ``clk_apb`` edge
+   that ends its access phase.
+2. The core raises its request once the previous handshake has ended on its
+   side, if it sees ``cfg_busy`` or holds no valid copy (after a core
+   reset).
+3. At the third ``clk_apb`` edge after the request rises, the APB side loads
+   the holding register from the registers and raises the acknowledge.
+4. At the third ``clk_core`` edge after the acknowledge rises, the core takes
+   the whole set from the holding register and lowers its request.
+5. At the third ``clk_apb`` edge after the request falls, the APB side lowers
+   the acknowledge and clears ``cfg_busy``. If a write came at or after the
+   edge that loaded the holding register, ``cfg_busy`` stays 1 instead, and
+   the core requests again once it has seen the acknowledge fall.
+
+The holding register has no reset and is loaded only in step 3, so a reset
+of either domain during a transfer leaves the core with either the complete
+old set or the complete new one.
 
 Software writes the configuration, waits for ``cfg_busy`` to read 0, and
 from then on every subframe whose ``sb_first`` is accepted uses the new
@@ -458,6 +472,43 @@ values. A subframe accepted earlier uses the values of its snapshot. After
 a core reset the core has no configuration and holds ``sb_ready`` at 0 until
 the set has arrived. After an APB reset alone, ``cfg_busy`` reads 1 and the
 register defaults follow the same path.
+
+The steps lead to the rules in the following table, which can be checked at
+the ports. Edge 0 is the ``clk_apb`` edge that ends the access phase of a
+write, and a read of ``STATUS`` returns ``cfg_busy`` as it stood before the
+edge that ends the read's setup phase. A write is made with no transfer
+under way when the last read of ``STATUS`` returned ``cfg_busy`` 0 and
+``core_ready`` 1 and no write or reset came after that read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Case
+     - Rule
+   * - Read after a write
+     - A read whose setup phase ends at edge 1 or later returns
+       ``cfg_busy`` 1 until a transfer that carries the write has completed
+   * - Shortest busy time
+     - After a write made with no transfer under way, ``cfg_busy`` cannot
+       clear before edge 6 (120 ns), because the rise and the fall of the
+       request each take three ``clk_apb`` edges to act on the APB side
+       (steps 3 and 5). A read whose setup phase ends at edge 6 or earlier
+       returns 1
+   * - Earliest use of a write
+     - The holding register takes a write at edge 1 at the earliest and is
+       held for three ``clk_core`` edges before the core takes it (step 4).
+       A subframe whose ``sb_first`` is accepted less than one ``clk_apb``
+       period and three ``clk_core`` periods (46.1 ns) after edge 0
+       therefore uses the values from before the write
+   * - Subframe during a change
+     - A subframe accepted while ``cfg_busy`` reads 1 uses the registers as
+       they stood at one ``clk_apb`` edge, so every register write applies
+       whole. Writes to several registers can apply one at a time
+   * - Write just after ``cfg_busy`` reads 0
+     - Opens a new transfer under the same rules. Every transfer completes
+       all four phases before the core raises the next request, so a
+       change may follow the read of ``cfg_busy`` 0 at once
 
 6 Result port
 =============
@@ -552,6 +603,48 @@ differed from its expected value. The test takes fewer than 5,300 cycles of
 the memories' contents are lost: a core reset must follow before functional
 use.
 
+The test runs the six elements of the following table in order. An element
+visits every address of a memory once, in the order given, and makes all of
+its operations at one address before it moves to the next. Ascending order
+runs from address 0 to the memory's last address, and descending order runs
+back to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Element
+     - Address order
+     - Operations at each address
+   * - M0
+     - Ascending
+     - Write 0
+   * - M1
+     - Ascending
+     - Read 0, write 1
+   * - M2
+     - Ascending
+     - Read 1, write 0
+   * - M3
+     - Descending
+     - Read 0, write 1
+   * - M4
+     - Descending
+     - Read 1, write 0
+   * - M5
+     - Ascending
+     - Read 0
+
+Every address thus sees ten operations, in the order write 0, read 0,
+write 1, read 1, write 0, read 0, write 1, read 1, write 0, read 0, and each
+read expects the background that the write before it left. A write sets
+every bit of the word (all bit-mask bits at 1), to all zeros for background
+0 and all ones for background 1. Each operation takes one cycle of
+``clk_core``, and no cycle enables both the read and the write of a memory.
+The 256-word memories take the same steps at their addresses 0 to 255 and
+are idle while the 512-word memories are at addresses 256 to 511. The SRAM
+models of the testbench check this sequence at their test pins.
+
 8 Requests that meet
 ====================
 
@@ -581,8 +674,12 @@ address or resource.
        transfer completes; the write reaches the core later and applies from
        the next snapshot after ``cfg_busy`` reads 0
    * - APB write while a transfer is in flight
-     - The register takes the value at once; ``cfg_busy`` stays 1 and a
-       further transfer carries it
+     - The register takes the value at once. A write that ends before the
+       holding register is loaded goes with that transfer. A later one keeps
+       ``cfg_busy`` at 1, and a further transfer carries it (section 5.2)
+   * - APB write just after ``cfg_busy`` reads 0
+     - Opens a new transfer. ``cfg_busy`` reads 1 again for at least six
+       ``clk_apb`` edges and clears once the core holds the new values
    * - Two writes to one register in consecutive accesses
      - The second value stands; the core receives at least the last one
    * - Core reset during a configuration transfer

@@ -10,11 +10,12 @@ patience = 3
 # and macro checks.
 [vars]
 layout = "build/final/ambd.def"
+stream = "build/final/ambd.gds"
 
 [files]
 synth = "build/synth/ambd.v"
 def   = "$layout"
-gds   = "build/final/ambd.gds"
+gds   = "$stream"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -37,13 +38,16 @@ sdc  = ["constraints/ambd_mbist.sdc"]
 # ---------------------------------------------------------------------------
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 # ---------------------------------------------------------------------------
 # Scan
