@@ -60,11 +60,37 @@ export PDN_TCL             = $(AMBD_DIR)/flow/pdn.tcl
 export POST_PDN_TCL        = $(AMBD_DIR)/flow/power_taps.tcl
 
 # ---------------------------------------------------------------------------
+# Parasitic estimates
+# ---------------------------------------------------------------------------
+
+# Each stage that estimates wires sets the corners' capacitance and the
+# technology LEF's cut resistances after the platform's RC script.
+include $(AMBD_DIR)/flow/timing.mk
+export CAP_SCALE_slow CAP_SCALE_fast
+# The clock tree is the exception: built on these values, its leaves drive
+# four or five sinks in place of eight, and it takes 1,394 buffers in place
+# of 767. It is built on the platform's values, and the repair behind it
+# (post_cts.tcl) sets these again.
+export PRE_RESIZE_TCL       = $(AMBD_DIR)/flow/rc_corners.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(AMBD_DIR)/flow/rc_corners.tcl
+export PRE_FINAL_REPORT_TCL = $(AMBD_DIR)/flow/rc_corners.tcl
+
+# ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
 
 export PLACE_DENSITY                 = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(AMBD_DIR)/flow/scan_stitch.tcl
+
+# Metal5 straps over the add-compare-select array, where its path-metric
+# registers were placed: a VDD and a VSS strap every fourth row, each with a
+# rail stack every 10 um between the TopMetal1 straps
+export POST_DETAIL_PLACE_TCL = $(AMBD_DIR)/flow/acs_straps.tcl
+export STRAP_UNIT            = u_decoder.u_acs.*
+export STRAP_MARGIN          = 20
+export STRAP_PITCH           = 15.12
+export STRAP_WIDTH           = 1.6
+export STRAP_VIA_STEP        = 10
 
 # ---------------------------------------------------------------------------
 # Clock tree
@@ -73,16 +99,25 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(AMBD_DIR)/flow/scan_stitch.tcl
 # The tree is built with ideal port budgets. Timing is repaired in the hook,
 # once the constraints have been read again with the tree in place.
 export CTS_CLUSTER_SIZE       = 8
+
+# At most four clock buffers in a 50 um tile (flow/clock_spread.tcl)
+export CLOCK_TILE       = 50
+export CLOCK_TILE_LIMIT = 4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(AMBD_DIR)/flow/post_cts.tcl
 
-# SRAM inputs need this much hold margin at the fast corner
-export HOLD_SLACK_MARGIN = 0.1
+# SRAM inputs need hold margin at the fast corner (flow/timing.mk)
+export HOLD_SLACK_MARGIN
 
 # ---------------------------------------------------------------------------
 # Routing and finishing
 # ---------------------------------------------------------------------------
 
-# Decap cells break M1.b, so fill only
+# Decaps go into the hot regions before detailed routing (flow/decaps.tcl),
+# with a free site on each side. Placed as fill after routing, they break
+# M1.b, so the fill is filler cells only.
+export PRE_DETAIL_ROUTE_TCL = $(AMBD_DIR)/flow/decaps.tcl
+export DECAP_GAP            = 1
+export DECAP_CLOCK_REACH    = 10
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export USE_FILL   = 1

@@ -30,9 +30,10 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 50.0 -spacing 19.0 
 add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 60.0 -spacing 22.0 -offset 10.0
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# The rail stacks pass Metal2 to Metal5. Four cuts wide, they leave most
-# tracks under a strap to the signals; a rail carries little current.
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
+# The rail stacks pass Metal2 to Metal5. Eight cuts wide, they take four
+# more tracks under each strap than four cuts did, and halve the stack
+# resistance that held most of the local drop.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 8
 
 # ---------------------------------------------------------------------------
 # SRAMs lying flat

@@ -2,6 +2,9 @@
 # post_cts.tcl    Constraints behind the tree, then timing repair
 # ---------------------------------------------------------------------------
 
+# Corner parasitics for the repair, once the tree is built
+source [file join [file dirname [info script]] rc_corners.tcl]
+
 # The stock flow keeps the constraints as written before the tree, with
 # ideal port budgets. 1_2_yosys.sdc is the untouched copy of the SDC, read
 # again here in its branch for a built tree.
@@ -12,6 +15,8 @@ foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
 }
+
+source [file join [file dirname [info script]] clock_spread.tcl]
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -1,0 +1,32 @@
+# ---------------------------------------------------------------------------
+# final_timing.tcl    Routed timing of one mode at one corner
+# ---------------------------------------------------------------------------
+
+# One corner a session, as at sign-off. With both loaded, a clock's latency
+# mixes the corners.
+foreach lib $::env(LIBS) { read_liberty $lib }
+foreach lef $::env(LEF_FILES) { read_lef $lef }
+read_def $::env(DEF_FILE)
+read_spef $::env(SPEF_FILE)
+
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+
+set mode   $::env(MODE)
+set corner $::env(CORNER)
+set report [open $::env(REPORT_FILE) w]
+foreach kind {max min} {
+  set paths [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack]
+  if { [llength $paths] == 0 } { utl::error FLW 811 "$mode $corner: no $kind path" }
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  set tns 0.0
+  foreach end [find_timing_paths -path_delay $kind -group_path_count 100000 -slack_max 0] {
+    set tns [expr { $tns + [get_property $end slack] }]
+  }
+  puts $report [format "%-6s %-18s %-4s %9.4f %10.4f %s" $mode $corner $kind $slack $tns \
+    [get_full_name [get_property $path endpoint]]]
+}
+close $report
+report_checks -path_delay max -digits 4 -format full_clock_expanded
+report_checks -path_delay min -digits 4 -format full_clock_expanded
