@@ -4,15 +4,14 @@
 
 CHECK_DIR     ?= build/checks
 CHECK_SCRATCH ?= $(BUILD)/checks-work
-FLOW_RESULTS  ?= build/flow/results/ihp-sg13g2/ambd/base
 FLOW_OUT      ?= build
 
-CHECK_NETLIST = $(FLOW_RESULTS)/6_final.v
+CHECK_NETLIST = $(FLOW_OUT)/final/ambd.v
 CHECK_LAYOUT  = $(FLOW_OUT)/final/ambd.def
 
 # The layout is made when it is missing but never remade here, so that the
 # checks see the layout as it stands and a stale stamp starts no layout run.
-LAYOUT_IF_MISSING = $(if $(wildcard $(CHECK_LAYOUT)),,$(CHECK_LAYOUT))
+LAYOUT_IF_MISSING = $(if $(wildcard $(CHECK_LAYOUT)),,$(CHECK_LAYOUT)) $(if $(wildcard $(CHECK_NETLIST)),,$(CHECK_NETLIST))
 
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -20,6 +20,12 @@ FLOW_LEFS    = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.le
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ambd/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/ambd/base
 FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/ambd/base
+ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/ambd/eco
+ECO_LOGS     = $(FLOW_WORK)/logs/ihp-sg13g2/ambd/eco
+TIMING_DIR   = $(FLOW_OUT)/timing
+ECO_THREADS ?= 8
+
+include flow/timing.mk
 
 # The stock flow would rerun every stage on each call, since a given netlist
 # never gets its synthesis checkpoint. Each stage is therefore called by its
@@ -39,16 +45,18 @@ CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -m
 
 FLOORPLAN_SCRIPTS = $(FLOW_CONFIG) flow/floorplan.py flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl \
                     flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/power_taps.tcl
-PLACE_SCRIPTS     = flow/scan_stitch.tcl
-CTS_SCRIPTS       = flow/post_cts.tcl
+PLACE_SCRIPTS     = flow/scan_stitch.tcl flow/rc_corners.tcl flow/acs_straps.tcl
+CTS_SCRIPTS       = flow/post_cts.tcl flow/clock_spread.tcl flow/rc_corners.tcl
 
-.PHONY: floorplan place cts route final check-floorplan check-floorplan-fault
+.PHONY: floorplan place cts route eco final final-timing check-floorplan check-floorplan-fault
 
 floorplan: $(FLOW_OUT)/floorplan/ambd.def $(FLOW_OUT)/floorplan/ambd.png
 place:     $(FLOW_OUT)/place/ambd.def $(FLOW_OUT)/place/ambd.v $(FLOW_OUT)/place/ambd.png
 cts:       $(FLOW_RESULTS)/4_cts.odb
 route:     $(FLOW_RESULTS)/5_route.odb
-final:     $(FLOW_OUT)/final/ambd.def $(FLOW_OUT)/final/ambd.gds $(FLOW_OUT)/final/ambd.png
+eco:       $(ECO_RESULTS)/6_final.gds
+final:     $(FLOW_OUT)/final/ambd.def $(FLOW_OUT)/final/ambd.gds $(FLOW_OUT)/final/ambd.v $(FLOW_OUT)/final/ambd.png
+final-timing: $(TIMING_DIR)/summary.txt
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -69,11 +77,8 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SCRIPTS)
 	$(ORFS) do-cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/fastroute.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/fastroute.tcl flow/decaps.tcl
 	$(ORFS) do-route
-
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
-	$(ORFS) do-finish do-gds
 
 # ---------------------------------------------------------------------------
 # Results for checks and sign-off
@@ -92,13 +97,97 @@ $(FLOW_OUT)/place/ambd.v: $(FLOW_RESULTS)/3_place.odb
 	@mkdir -p $(@D)
 	ODB_FILE=$< VERILOG_FILE=$@ $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_verilog.tcl > $(FLOW_LOGS)/3_place_v.log
 
-$(FLOW_OUT)/final/ambd.def: $(FLOW_RESULTS)/6_final.gds
-	@mkdir -p $(@D)
-	cp $(FLOW_RESULTS)/6_final.def $@
+# ---------------------------------------------------------------------------
+# Hold repair on the routed layout
+# ---------------------------------------------------------------------------
 
-$(FLOW_OUT)/final/ambd.gds: $(FLOW_RESULTS)/6_final.gds
+# Hold is repaired on extracted wires, since the estimates before routing
+# read the SRAM data inputs up to 110 ps better than extraction. The repair
+# runs between detailed routing and fill, and the stock fill, final report
+# and GDS merge then run on its database as a flow variant.
+ECO_WORK = $(FLOW_WORK)/eco
+ECO_ENV  = SLOW_LIBS="$(CORNER_LIBS_slow)" FAST_LIBS="$(CORNER_LIBS_fast)" \
+           PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 AMBD_FLOW=$(abspath flow) ECO_DIR=$(abspath $(ECO_WORK)) \
+           CAP_SCALE_slow=$(CAP_SCALE_slow) CAP_SCALE_fast=$(CAP_SCALE_fast) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+           MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+           FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
+
+$(ECO_WORK)/route.def: $(FLOW_RESULTS)/5_route.odb
+	@mkdir -p $(@D)
+	ODB_FILE=$(FLOW_RESULTS)/5_2_route.odb DEF_FILE=$@ $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(ECO_WORK)/route_def.log
+
+$(ECO_WORK)/route.spef: $(ECO_WORK)/route.def flow/extract.tcl flow/timing.mk
+	LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$< RCX_RULES=$(RCX_RULES) SPEF_FILE=$@ \
+	  $(OPENROAD) -threads $(ECO_THREADS) -exit flow/extract.tcl > $(ECO_WORK)/extract.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/extract.log; exit 1; }
+
+$(ECO_WORK)/route_%.spef: $(ECO_WORK)/route.spef
+	grep -q '^\*C_UNIT 1 PF$$' $<
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(CAP_SCALE_$*) PF/' $< > $@
+
+$(ECO_WORK)/repaired.odb: $(ECO_WORK)/route_slow.spef $(ECO_WORK)/route_fast.spef flow/eco_hold.tcl flow/rc_corners.tcl
+	$(ECO_ENV) ODB_IN=$(FLOW_RESULTS)/5_2_route.odb SDC_IN=$(FLOW_RESULTS)/1_2_yosys.sdc ODB_OUT=$@ \
+	  SPEF_SLOW=$(ECO_WORK)/route_slow.spef SPEF_FAST=$(ECO_WORK)/route_fast.spef \
+	  $(LAYPNR) -threads $(ECO_THREADS) -exit flow/eco_hold.tcl > $(ECO_WORK)/eco_hold.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/eco_hold.log; exit 1; }
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_WORK)/repaired.odb flow/eco_route.tcl flow/fastroute.tcl
+	@mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ENV) ODB_IN=$< ODB_OUT=$@ \
+	  $(LAYPNR) -threads $(ECO_THREADS) -exit flow/eco_route.tcl > $(ECO_WORK)/eco_route.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/eco_route.log; exit 1; }
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
+
+# The layout databases open in laypnr only, so checks and pictures read DEF
+$(FLOW_OUT)/final/ambd.def: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.def $@
+
+$(FLOW_OUT)/final/ambd.gds: $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(FLOW_OUT)/final/ambd.v: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.v $@
+
+# ---------------------------------------------------------------------------
+# Routed timing as sign-off reads it
+# ---------------------------------------------------------------------------
+
+# laypnr's extraction gives 9% more capacitance than OpenROAD's with the same
+# rules deck, which sign-off uses, so the open tool extracts here.
+FINAL_DEF = $(FLOW_OUT)/final/ambd.def
+
+$(TIMING_DIR)/ambd.spef: $(FINAL_DEF) flow/extract.tcl flow/timing.mk
+	@mkdir -p $(@D)
+	LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$< RCX_RULES=$(RCX_RULES) SPEF_FILE=$@ \
+	  $(OPENROAD) -threads $(ECO_THREADS) -exit flow/extract.tcl > $(TIMING_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(TIMING_DIR)/extract.log; exit 1; }
+
+$(TIMING_DIR)/ambd_%.spef: $(TIMING_DIR)/ambd.spef
+	grep -q '^\*C_UNIT 1 PF$$' $<
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(CAP_SCALE_$*) PF/' $< > $@
+
+mode_of   = $(word 1,$(subst _, ,$1))
+corner_of = $(word 2,$(subst _, ,$1))
+TIMING_RUNS = $(foreach m,$(TIMING_MODES),$(foreach c,slow fast,$(TIMING_DIR)/$(m)_$(c).txt))
+
+$(TIMING_DIR)/%.txt: $(TIMING_DIR)/ambd_slow.spef $(TIMING_DIR)/ambd_fast.spef flow/final_timing.tcl \
+                     $(wildcard constraints/*.sdc)
+	LIBS="$(CORNER_LIBS_$(call corner_of,$*))" LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(FINAL_DEF) \
+	  SPEF_FILE=$(TIMING_DIR)/ambd_$(call corner_of,$*).spef MODE_SDC=constraints/ambd_$(call mode_of,$*).sdc \
+	  MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) REPORT_FILE=$@.tmp \
+	  $(LAYPNR) -threads 4 -exit flow/final_timing.tcl > $(TIMING_DIR)/$*.log 2>&1 \
+	  || { rm -f $@.tmp; tail -20 $(TIMING_DIR)/$*.log; exit 1; }
+	mv $@.tmp $@
+
+$(TIMING_DIR)/summary.txt: $(TIMING_RUNS)
+	cat $^ > $@
+	cat $@
 
 %/ambd.png: %/ambd.def flow/pictures.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< TECH_LEF=$(word 1,$(FLOW_LEFS)) SC_LEF=$(word 2,$(FLOW_LEFS)) \
