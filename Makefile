@@ -7,7 +7,7 @@ PYTHON  ?= python3
 BUILD   := build
 SIGNOFF := signoff run signoff/ambd.toml
 
-.PHONY: all tables cases test-model bench mutants early place-checks ci signoff ir-map handoff-all clean
+.PHONY: all tables cases test-model bench mutants prove-origin early place-checks ci signoff ir-map handoff-all clean
 
 all: final
 
@@ -44,6 +44,8 @@ include tools/checks.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include tools/handoff.mk
+include tools/record.mk
+include scripts/ir.mk
 
 early: place
 	$(SIGNOFF) --early $(BUILD)/place/ambd.def --out $(BUILD)/signoff/early
@@ -64,6 +66,17 @@ ci:
 signoff: final
 	$(SIGNOFF) --out $(BUILD)/signoff/ambd
 	$(MAKE) own-checks
+
+# The mutant at ambd_traceback.sv:78 loads origin in every cycle but the
+# best-4 result's, and no port can see it: origin is read only once the
+# traceback is done, and by then it holds the same state. The second proof
+# checks the same register at the best-4 result and must fail.
+prove-origin:
+	@mkdir -p $(BUILD)/formal
+	cd tests/formal && sby -f -d $(abspath $(BUILD))/formal/origin_check origin_check.sby
+	cd tests/formal && if sby -f -d $(abspath $(BUILD))/formal/origin_differs origin_differs.sby; then \
+	  echo "prove-origin: the register matched at the best-4 result, so the proof shows nothing"; exit 1; \
+	else echo "prove-origin: the register differs at the best-4 result, as it must"; fi
 
 # Drop maps of both rails from the last whole sign-off run
 ir-map:

@@ -6,7 +6,9 @@
 
 Reads the per-pin voltages that the sign-off ir check writes
 (NET.voltage.csv) and bins the drop on a square grid. VDD drop is the
-supply less the pin voltage, VSS drop the pin voltage itself.
+supply less the pin voltage, VSS drop the pin voltage itself. Each rail is
+drawn on the fixed scale of the limit and again on its own scale, from
+zero to its worst pin.
 """
 
 import argparse
@@ -21,12 +23,15 @@ import numpy as np
 
 def read_drop(path, supply, ground):
     xs, ys, drops = [], [], []
-    with open(path, newline="") as handle:
-        for row in csv.DictReader(handle):
-            volts = float(row["Voltage"])
-            xs.append(float(row["X location"]))
-            ys.append(float(row["Y location"]))
-            drops.append(volts if ground else supply - volts)
+    try:
+        with open(path, newline="") as handle:
+            for row in csv.DictReader(handle):
+                volts = float(row["Voltage"])
+                xs.append(float(row["X location"]))
+                ys.append(float(row["Y location"]))
+                drops.append(volts if ground else supply - volts)
+    except (OSError, KeyError, TypeError, ValueError) as error:
+        sys.exit(f"ir_map.py: cannot read {path}: {error!r}")
     if not drops:
         sys.exit(f"ir_map.py: no pin voltages in {path}")
     return np.array(xs), np.array(ys), np.array(drops)
@@ -82,18 +87,26 @@ def main():
     limit_mv = args.supply * args.limit_pct * 10.0
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    pictures = []
+    fixed, own = [], []
     for net, ground in (("VDD", False), ("VSS", True)):
         xs, ys, drops = read_drop(Path(args.ir) / f"{net}.voltage.csv", args.supply, ground)
         worst = drops.argmax()
-        print(f"ir_map: {net} worst drop {1000 * drops[worst]:.2f} mV "
+        worst_mv = 1000.0 * drops[worst]
+        print(f"ir_map: {net} worst drop {worst_mv:.2f} mV "
               f"({100 * drops[worst] / args.supply:.3f}%) at {xs[worst]:.1f}, {ys[worst]:.1f} um; "
-              f"scale top {limit_mv:.1f} mV")
+              f"scale top {limit_mv:.1f} mV, own scale top {worst_mv:.2f} mV")
         picture = draw(xs, ys, drops, args.die, args.bin, args.scale, limit_mv)
         write_png(out / f"{net}.png", picture)
-        pictures.append(picture)
-    gap = np.full((pictures[0].shape[0], 8, 3), 255, np.uint8)
-    write_png(out / "ir_map.png", np.concatenate([pictures[0], gap, pictures[1]], axis=1))
+        fixed.append(picture)
+
+        # own scale, red at the rail's worst pin
+        picture = draw(xs, ys, drops, args.die, args.bin, args.scale, max(worst_mv, 1e-6))
+        write_png(out / f"{net}_own.png", picture)
+        own.append(picture)
+
+    gap = np.full((fixed[0].shape[0], 8, 3), 255, np.uint8)
+    write_png(out / "ir_map.png", np.concatenate([fixed[0], gap, fixed[1]], axis=1))
+    write_png(out / "ir_map_own.png", np.concatenate([own[0], gap, own[1]], axis=1))
     return 0
 
 
