@@ -8,20 +8,22 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
+set die   [$block getDieArea]
 set tile  [expr { round($::env(CLOCK_TILE) * $dbu) }]
 set limit $::env(CLOCK_TILE_LIMIT)
 set margin [expr { 2 * $dbu }]
 
+# Tiles count from the die's corner, as the drop analysis does
 proc clock_tile_key { x y } {
-  upvar core core tile tile
-  return [list [expr { ($x - [$core xMin]) / $tile }] [expr { ($y - [$core yMin]) / $tile }]]
+  upvar die die tile tile
+  return [list [expr { ($x - [$die xMin]) / $tile }] [expr { ($y - [$die yMin]) / $tile }]]
 }
 
 proc clock_tile_counts { } {
-  upvar block block core core tile tile
+  upvar block block die die tile tile
   set counts [dict create]
   foreach inst [$block getInsts] {
-    if { ![string match clkbuf_* [$inst getName]] } { continue }
+    if { ![string match clkbuf_* [$inst getName]] && ![string match clkload* [$inst getName]] } { continue }
     set box [$inst getBBox]
     set key [clock_tile_key [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
     dict lappend counts $key $inst
@@ -44,8 +46,8 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
   dict for {key insts} $counts {
     if { [llength $insts] <= $limit } { continue }
     lassign $key column row
-    set x1 [expr { [$core xMin] + $column * $tile }]
-    set y1 [expr { [$core yMin] + $row * $tile }]
+    set x1 [expr { [$die xMin] + $column * $tile }]
+    set y1 [expr { [$die yMin] + $row * $tile }]
     set centre_x [expr { $x1 + $tile / 2 }]
     set centre_y [expr { $y1 + $tile / 2 }]
 

@@ -82,11 +82,12 @@ export PRE_FINAL_REPORT_TCL = $(AMBD_DIR)/flow/rc_corners.tcl
 export PLACE_DENSITY                 = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(AMBD_DIR)/flow/scan_stitch.tcl
 
-# Metal5 straps over the add-compare-select array, where its path-metric
-# registers were placed: a VDD and a VSS strap every fourth row, each with a
-# rail stack every 10 um between the TopMetal1 straps
-export POST_DETAIL_PLACE_TCL = $(AMBD_DIR)/flow/acs_straps.tcl
-export STRAP_UNIT            = u_decoder.u_acs.*
+# Metal5 straps over the add-compare-select array, the traceback and the
+# configuration crossing, the logic hot spots of the drop map, where
+# their registers were placed. A VDD and a VSS strap every fourth row, each
+# with a rail stack every 10 um between the TopMetal1 straps
+export POST_DETAIL_PLACE_TCL = $(AMBD_DIR)/flow/unit_straps.tcl
+export STRAP_UNITS           = u_decoder.u_acs.* u_decoder.u_traceback.* u_cdc.*
 export STRAP_MARGIN          = 20
 export STRAP_PITCH           = 15.12
 export STRAP_WIDTH           = 1.6
@@ -113,9 +114,9 @@ export HOLD_SLACK_MARGIN
 # Routing and finishing
 # ---------------------------------------------------------------------------
 
-# Decaps go into the hot regions before detailed routing (flow/decaps.tcl),
-# with a free site on each side. Placed as fill after routing, they break
-# M1.b, so the fill is filler cells only.
+# Decaps go into the hot regions before detailed routing (flow/decaps.tcl).
+# The fill after routing is filler cells only, so that decaps stand where
+# they were put on purpose.
 export PRE_DETAIL_ROUTE_TCL = $(AMBD_DIR)/flow/decaps.tcl
 export DECAP_GAP            = 1
 export DECAP_CLOCK_REACH    = 10

@@ -2,10 +2,13 @@
 # decaps.tcl    Decoupling cells in the hot regions, before routing
 # ---------------------------------------------------------------------------
 
-# Decaps go into free sites of the add-compare-select array and around each
-# clock buffer, before detailed routing so that the router sees their
-# Metal1. They keep free sites on both sides (DECAP_GAP), and at most half of
-# each free run is taken, which leaves room for the hold repair after routing.
+# Decaps go into free sites of the strapped units and around each clock
+# buffer, before detailed routing so that the router sees their Metal1. A
+# decap_4 keeps its supply fingers 0.13 um inside its edge, and rule M1.b
+# needs 0.05 um more from any other Metal1; a free site on each side
+# (DECAP_GAP) keeps that whatever lies beside it. At most half of each free
+# run is taken, which leaves room for the hold repair after routing.
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set site  [[lindex [$block getRows] 0] getSite]
@@ -23,27 +26,33 @@ foreach name {sg13g2_decap_8 sg13g2_decap_4} {
 # ---------------------------------------------------------------------------
 
 set regions {}
-set xs {}
-set ys {}
+set reach [expr { $::env(DECAP_CLOCK_REACH) * $dbu }]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [string match $::env(STRAP_UNIT) $name] } {
-    lassign [$inst getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  if { [string match clkbuf_* $name] } {
+  if { [string match clkbuf_* [$inst getName]] } {
     set box [$inst getBBox]
-    set reach [expr { $::env(DECAP_CLOCK_REACH) * $dbu }]
     lappend regions [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
                           [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]]
   }
 }
-set xs [lsort -integer $xs]
-set ys [lsort -integer $ys]
-set low  [expr { int([llength $xs] * 0.02) }]
-set high [expr { int([llength $xs] * 0.98) }]
-lappend regions [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
+
+# the strapped units, each over the central 96% of its registers
+foreach unit $::env(STRAP_UNITS) {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if { [string match $unit [$inst getName]] } {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if { [llength $xs] < 100 } { utl::error FLW 753 "decaps: [llength $xs] instances match $unit" }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set low  [expr { int([llength $xs] * 0.02) }]
+  set high [expr { int([llength $xs] * 0.98) }]
+  lappend regions [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
+}
 
 # ---------------------------------------------------------------------------
 # Free runs of sites
