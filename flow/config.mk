@@ -85,13 +85,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(AMBD_DIR)/flow/scan_stitch.tcl
 # Metal5 straps over the add-compare-select array, the traceback and the
 # configuration crossing, the logic hot spots of the drop map, where
 # their registers were placed. A VDD and a VSS strap every fourth row, each
-# with a rail stack every 10 um between the TopMetal1 straps
+# with a rail stack every 10 um between the TopMetal1 straps. A strap that
+# ends within 40 um of an SRAM halo runs on to it.
 export POST_DETAIL_PLACE_TCL = $(AMBD_DIR)/flow/unit_straps.tcl
 export STRAP_UNITS           = u_decoder.u_acs.* u_decoder.u_traceback.* u_cdc.*
 export STRAP_MARGIN          = 20
 export STRAP_PITCH           = 15.12
 export STRAP_WIDTH           = 1.6
 export STRAP_VIA_STEP        = 10
+export STRAP_REACH           = 40
 
 # ---------------------------------------------------------------------------
 # Clock tree

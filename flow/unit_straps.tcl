@@ -54,6 +54,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set pitch_rows [expr { round($::env(STRAP_PITCH) * $dbu / $row_height) }]
 set half_width [expr { round($::env(STRAP_WIDTH) * $dbu / 2.0) }]
 set step       [expr { round($::env(STRAP_VIA_STEP) * $dbu) }]
+set reach      [expr { round($::env(STRAP_REACH) * $dbu) }]
 
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 
@@ -132,6 +133,15 @@ foreach y [lsort -integer [dict keys $rails]] {
       }
     }
     if { $right - $left < $step } { continue }
+
+    # A strap that ends short of an SRAM halo runs on to it, so that the
+    # rail between them gets stacks too
+    foreach halo $halos {
+      lassign $halo hx1 hy1 hx2 hy2
+      if { $y + $half_width <= $hy1 || $y - $half_width >= $hy2 } { continue }
+      if { $hx1 >= $right && $hx1 - $right <= $reach } { set right $hx1 }
+      if { $hx2 <= $left && $left - $hx2 <= $reach } { set left $hx2 }
+    }
 
     set swire [lindex [[$block findNet $net] getSWires] 0]
     odb::dbSBox_create $swire $metal5 $left [expr { $y - $half_width }] $right [expr { $y + $half_width }] STRIPE
