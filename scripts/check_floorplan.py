@@ -153,9 +153,15 @@ def read_def(path):
 
 
 def read_settings(path):
+    """Settings of a flow makefile and of the files that it includes from the
+    same folder, in the order that make reads them."""
     settings = {}
     joined = Path(path).read_text().replace("\\\n", " ")
     for line in joined.splitlines():
+        included = re.match(r"\s*include\s+\S*/([^/\s]+\.mk)\s*$", line)
+        if included and (Path(path).parent / included.group(1)).is_file():
+            settings.update(read_settings(Path(path).parent / included.group(1)))
+            continue
         match = re.match(r"\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*(#.*)?$", line)
         if match:
             settings[match.group(1)] = " ".join(match.group(2).split())
