@@ -1084,11 +1084,20 @@ are set in ``flow/pdn.tcl``.
      - Core straps, and the macro grid of the standing FIFOs
    * - Metal5
      - East-west
-     - Macro grid over the SRAMs placed R0 or MX, and straps added over
-       the ACS array where the drop map shows a hot spot
+     - Macro grid over the SRAMs placed R0 or MX, and straps over the
+       placed ACS array, traceback and configuration crossing
+       (``flow/unit_straps.tcl``)
    * - Metal1
      - East-west
      - Rails along the cell rows
+
+Each rail meets each TopMetal1 strap of its net in a stack of eight cuts
+a layer up to TopMetal1. The Metal5 straps lie on a VDD and a VSS rail
+every fourth row, with a stack from the rail to Metal5 every 10 um between
+the TopMetal1 straps. Decaps (``sg13g2_decap_4`` and ``sg13g2_decap_8``)
+are placed before detailed routing in the same regions and within 10 um of
+each clock buffer (``flow/decaps.tcl``), and the clock tree keeps at most
+four buffers in a 50 um tile where it can (``flow/clock_spread.tcl``).
 
 Wherever a TopMetal2 line is wider than 5 um, it keeps at least 5 um to a
 parallel TopMetal2 neighbour that runs beside it for more than 50 um (the
@@ -1143,7 +1152,8 @@ Hot spots are cleared with added straps and vias and by spreading clock
 buffers, and the Metal5 straps over the ACS array take tracks from its
 routes, so each change is followed by a new timing run. The power and the
 drop of the window, before and after each change, are recorded in
-``runs/power.rst``, and the drop map is a hand-off view.
+``runs/power.rst`` and ``runs/ir_hotspots.rst``, and the drop map is a
+hand-off view.
 
 11 Test
 =======
@@ -1227,7 +1237,10 @@ together take less than 40 seconds of simulation.
      -
    * - ``config``
      - ID table and N changed between back-to-back subframes, a change
-       while a subframe waits for a bank, and an APB reset in mid-traffic
+       while a subframe waits for a bank, an APB reset in mid-traffic, an
+       ID write in each cycle of a transfer's capture window, and new sets
+       written each time ``cfg_busy`` reads 0, checked against the rules of
+       the Interface Specification, section 5.2
      -
    * - ``reset_core``
      - ``rst_core_n`` alone at its minimum length at several points of
@@ -1247,12 +1260,17 @@ together take less than 40 seconds of simulation.
      -
    * - ``mbist``
      - The memory test with its cycle count, then a core reset and a short
-       functional subframe
+       functional subframe, then the test again with a planted stuck,
+       coupling or address fault in each memory kind, each expecting
+       ``mbist_fail``
      -
 
 The testbench also asserts the port protocols, and the RTL asserts the
 metric bound (section 5.3) and that ingest and the decoder do not address
-one bank in the same cycle. The same runs pass on the synthesized and the final
+one bank in the same cycle. The testbench's own SRAM models
+(``tb/models``), which sign-off also uses, plant the faults and check at
+their test pins that the memory test keeps the March C- order of the
+Interface Specification, section 7.2. The same runs pass on the synthesized and the final
 netlists, from random start states as well as from all ones.
 
 12.3 Sign-off checks

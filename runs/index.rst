@@ -65,6 +65,33 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 1,624,409
      - ``signoff_pass.rst``
+   * - R6
+     - GDS, SIGNOFF PASS
+     - +0.667
+     - 0
+     - +0.138
+     - 1,526
+     - 0
+     - 1,627,664
+     - ``hold_correlation.rst``
+   * - R7
+     - GDS, SIGNOFF PASS
+     - +0.591
+     - 0
+     - +0.132
+     - 1,559
+     - 0
+     - 1,627,399
+     - ``ir_hotspots.rst``
+   * - R8
+     - GDS, SIGNOFF PASS
+     - +0.643
+     - 0
+     - +0.133
+     - 1,668
+     - 0
+     - 1,627,459
+     - ``signoff_r8.rst``, ``ir_hotspots.rst``, ``margins.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -75,3 +102,12 @@ synthesized netlist). The R2 figures come from the flow's report after
 detailed placement, with ideal clocks and before the clock tree's repair;
 R3's come from the sign-off run on the routed layout with extracted
 parasitics.
+
+R6 to R8 are layouts of the same frozen RTL with the flow changes of
+``hold_correlation.rst`` and ``ir_hotspots.rst``, all with the testbench
+of aa1750c: R6 with Metal5 straps over the ACS array alone, R7 over three
+units, and R8, the final layout, with straps run on to the SRAM halos (flow
+of commit f06d53d). Their overflow is that of global routing, in tracks,
+which detailed routing resolved in each. ``signoff.csv`` holds the figures
+of R8, against which the sign-off's record check compares a new run.
+
