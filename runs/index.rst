@@ -92,6 +92,15 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 1,627,459
      - ``signoff_r8.rst``, ``ir_hotspots.rst``, ``margins.rst``
+   * - R9
+     - clean clone, SIGNOFF PASS
+     - +0.643
+     - 0
+     - +0.133
+     - 
+     - 0
+     - 1,627,459
+     - ``release.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -109,5 +118,7 @@ of aa1750c: R6 with Metal5 straps over the ACS array alone, R7 over three
 units, and R8, the final layout, with straps run on to the SRAM halos (flow
 of commit f06d53d). Their overflow is that of global routing, in tracks,
 which detailed routing resolved in each. ``signoff.csv`` holds the figures
-of R8, against which the sign-off's record check compares a new run.
+of R8, against which the sign-off's record check compares a new run. R9
+is ``make signoff`` and ``make handoff-all`` from a clean clone of the
+release commit, 879da3b.
 

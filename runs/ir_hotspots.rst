@@ -217,6 +217,15 @@ clean. The wider stacks took 10% of the Metal2 and Metal4 capacity and
 doubled the overflow at global route, all of which detailed routing
 resolved.
 
+The core clock's tree after the spreading has 725 cells. At the slow corner
+its mean insertion delay at the sinks is 1.178 ns (0.916 to 1.244 ns) and
+its skew at the registers 0.130 ns, against 0.984 ns and 0.107 ns at R5
+(``runs/margins.rst`` for R8; the same record was made of R5 while the
+flow was changed). The tree is 0.19 ns longer; the spreading moved only 9
+cells, and which of the other changes, the narrower Metal2 and Metal4
+capacity under the wider stacks among them, lengthened it was not
+isolated. Sign-off's clocks and port-skew checks pass.
+
 The following pictures give the drop of each rail (VDD left, VSS right) on
 its own scale, from zero to its worst pin, before (R5) and after (R8).
 
