@@ -1085,19 +1085,30 @@ are set in ``flow/pdn.tcl``.
    * - Metal5
      - East-west
      - Macro grid over the SRAMs placed R0 or MX, and straps over the
-       placed ACS array, traceback and configuration crossing
-       (``flow/unit_straps.tcl``)
+       placed ACS array, traceback and configuration crossing, at rail
+       ends by SRAMs and round the supply taps (``flow/unit_straps.tcl``)
    * - Metal1
      - East-west
      - Rails along the cell rows
 
 Each rail meets each TopMetal1 strap of its net in a stack of eight cuts
-a layer up to TopMetal1. The Metal5 straps lie on a VDD and a VSS rail
-every fourth row, with a stack from the rail to Metal5 every 10 um between
-the TopMetal1 straps. Decaps (``sg13g2_decap_4`` and ``sg13g2_decap_8``)
-are placed before detailed routing in the same regions and within 10 um of
-each clock buffer (``flow/decaps.tcl``), and the clock tree keeps at most
-four buffers in a 50 um tile where it can (``flow/clock_spread.tcl``).
+a layer up to TopMetal1. Over the three units the Metal5 straps lie on a
+VDD and a VSS rail every fourth row, with a stack from the rail to Metal5
+every 10 um between the TopMetal1 straps. In and beside those regions,
+every rail that ends at an SRAM halo, and so is fed from one end only, has
+a strap from the last TopMetal1 stack of its net to the halo. Within
+120 um of each supply tap every rail has a strap, with a second and third
+stack abutting the grid's stack under each TopMetal1 strap of the rail's
+net, since those stacks also carry the current that the rails take on to
+the cells under the next straps. A strap is cut to the rail under it and
+kept only where it gets a stack of its own. Decaps (``sg13g2_decap_4`` and
+``sg13g2_decap_8``) are placed before detailed routing in the unit regions
+and within 10 um of each clock buffer (``flow/decaps.tcl``). The clock
+tree keeps at most four clock-tree cells in a 50 um tile: cells over the
+limit move one at a time to the nearest tile with room, each move is
+legalized and kept only if the cell stays there, and the clock-tree cells
+are then fixed, so that later repairs and legalizing move other cells
+round them (``flow/clock_spread.tcl``).
 
 Wherever a TopMetal2 line is wider than 5 um, it keeps at least 5 um to a
 parallel TopMetal2 neighbour that runs beside it for more than 50 um (the

@@ -86,7 +86,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(AMBD_DIR)/flow/scan_stitch.tcl
 # configuration crossing, the logic hot spots of the drop map, where
 # their registers were placed. A VDD and a VSS strap every fourth row, each
 # with a rail stack every 10 um between the TopMetal1 straps. A strap that
-# ends within 40 um of an SRAM halo runs on to it.
+# ends within 40 um of an SRAM halo runs on to it, and in and beside these
+# regions every rail that ends at an SRAM halo gets a strap from the last
+# TopMetal1 stack of its net to the halo. Within 120 um of each supply tap
+# every rail gets a strap.
 export POST_DETAIL_PLACE_TCL = $(AMBD_DIR)/flow/unit_straps.tcl
 export STRAP_UNITS           = u_decoder.u_acs.* u_decoder.u_traceback.* u_cdc.*
 export STRAP_MARGIN          = 20
@@ -94,6 +97,7 @@ export STRAP_PITCH           = 15.12
 export STRAP_WIDTH           = 1.6
 export STRAP_VIA_STEP        = 10
 export STRAP_REACH           = 40
+export STRAP_TAP_REACH       = 120
 
 # ---------------------------------------------------------------------------
 # Clock tree
@@ -103,7 +107,8 @@ export STRAP_REACH           = 40
 # once the constraints have been read again with the tree in place.
 export CTS_CLUSTER_SIZE       = 8
 
-# At most four clock buffers in a 50 um tile (flow/clock_spread.tcl)
+# At most four clock-tree cells in a 50 um tile, fixed once spread
+# (flow/clock_spread.tcl)
 export CLOCK_TILE       = 50
 export CLOCK_TILE_LIMIT = 4
 export SKIP_CTS_REPAIR_TIMING = 1
