@@ -542,6 +542,12 @@ def pick(values, worst):
     return np.where(worst >= 0, values[worst.clip(0)], np.nan)
 
 
+def left_hot(context):
+    """Tiles that the rule still names once P tiles with a local drop under
+    the L bar count as cleared."""
+    return context["hot_local"] | context["hot_clock"]
+
+
 def clusters(flags):
     """4-connected groups of flagged tiles, as lists of (row, column)."""
     seen = np.zeros(flags.shape, bool)
@@ -1015,6 +1021,10 @@ def report(context):
           f"VDD {median['local_VDD']:.3f} mV, VSS {median['local_VSS']:.3f} mV"],
          ["P", f"Cell power density above {HOT_FACTOR:g} times the core median", f"{median['density']:.3f} W/mm2"],
          ["C", f"More than {args.clock_limit} clock-tree buffers, the layout flow's limit", ""]], [10, 60, 30]))
+    parts.append(
+        "A P tile marks where the current is drawn, which no grid change lowers; it is cleared when its local "
+        "drop is under the L bar on both rails, that is when it is not also an L tile. A tile is therefore left "
+        f"hot by the rule when it is flagged L or C: {int(left_hot(context).sum())} tiles here.\n")
 
     parts.append("\n" + heading("Hot spots"))
     _, table = hotspot_table(context)
@@ -1112,6 +1122,9 @@ def summary(context):
     lines.append(f"ir_tiles: {int(context['hot'].sum())} hot tiles in {len(clusters(context['hot']))} groups "
                  f"(L {int(context['hot_local'].sum())}, P {int(context['hot_density'].sum())}, "
                  f"C {int(context['hot_clock'].sum())})")
+    lines.append(f"ir_tiles: {int(left_hot(context).sum())} tiles left hot (L or C); "
+                 f"{int((context['hot_density'] & ~context['hot_local']).sum())} of "
+                 f"{int(context['hot_density'].sum())} P tiles cleared (local drop under the L bar)")
     for net, nominal, wide, fitted, *_ in method_lines(context):
         lines.append(f"ir_tiles: {net} rail stack {nominal:.2f} ohm from the cut table, {fitted:.2f} ohm fitted "
                      f"to the pin voltages, {wide:.2f} ohm with wide stacks")
