@@ -83,14 +83,15 @@ block's IR-drop analysis, and the block has no other supply connection.
 Inside, TopMetal2 straps run east to west and TopMetal1 straps north to
 south, every rail meets each TopMetal1 strap of its net in a stack of eight
 cuts a layer, and Metal5 straps with their own rail stacks lie over the
-ACS array, the traceback and the configuration crossing (AMBD Design
+ACS array, the traceback and the configuration crossing, on rails that end
+at an SRAM halo, and on every rail within 120 um of each tap (AMBD Design
 Specification, section 10).
 
 The block's limit is a static drop of 2% of the supply on each rail at
 1.25 times the power-virus power, which it holds as 1.6% at the power-virus
 power itself. That drop is counted from the taps, taken as ideal sources.
 The following table gives the drop measured inside the block (sign-off run
-R8, ``runs/ir_hotspots.rst``) and the share of the 2% that it uses.
+R10, ``runs/ir_hotspots.rst``) and the share of the 2% that it uses.
 
 .. list-table::
    :header-rows: 1
@@ -102,23 +103,23 @@ R8, ``runs/ir_hotspots.rst``) and the share of the 2% that it uses.
      - Share of the 2%
      - Left for the chip grid
    * - VDD
-     - 4.69 mV (0.39%)
-     - 5.86 mV (0.49%)
-     - 24%
-     - 18.1 mV (1.51%)
+     - 4.41 mV (0.37%)
+     - 5.51 mV (0.46%)
+     - 23%
+     - 18.5 mV (1.54%)
    * - VSS
-     - 4.66 mV (0.39%)
-     - 5.82 mV (0.49%)
+     - 4.59 mV (0.38%)
+     - 5.74 mV (0.48%)
      - 24%
-     - 18.2 mV (1.51%)
+     - 18.3 mV (1.52%)
 
 The drops of the chip grid from its bumps to the taps and of the block add,
 so the chip's budget must leave the block its share, and the chip grid
-should be checked at the block's power-virus current: 59.9 mW in the
-window, 49.9 mA at 1.2 V. The drop map and the per-pin voltages are
+should be checked at the block's power-virus current: 60.0 mW in the
+window, 50.0 mA at 1.2 V. The drop map and the per-pin voltages are
 hand-off views.
 
-The block holds 6,360 ``sg13g2_decap_8`` and 2,552 ``sg13g2_decap_4``,
+The block holds 6,202 ``sg13g2_decap_8`` and 2,557 ``sg13g2_decap_4``,
 about 0.27 nF, placed in its hot regions and beside its clock buffers. Its
 dynamic drop was not analysed, and the chip team should not count on the
 decaps for more than local decoupling.

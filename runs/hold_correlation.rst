@@ -170,6 +170,13 @@ The fast-corner hold margin now reaches what the flow asks for: +0.133 ns
 in shift and +0.136 ns in func and mbist at sign-off, against +0.012 ns at
 R5. The repair on the routed layout added 247 hold cells to the R8 layout.
 
+The layout of sign-off run R10 (``runs/ir_hotspots.rst``) was compared
+in the same way, every mode at both corners: the flow's report is within
+2.6 ps of sign-off everywhere except at ``sb_ready`` (21 ps of setup at
+the fast corner). Setup at the slow corner reads +0.6281 ns in the flow
+and +0.6307 ns at sign-off, hold in shift +0.1196 and +0.1199 ns, and the
+repair on the routed layout added 230 hold cells.
+
 4 Not done
 ==========
 

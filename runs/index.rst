@@ -101,6 +101,15 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 1,627,459
      - ``release.rst``
+   * - R10
+     - GDS, SIGNOFF PASS
+     - +0.631
+     - 0
+     - +0.120
+     - 1,625
+     - 0
+     - 1,633,043
+     - ``signoff_r10.rst``, ``ir_hotspots.rst``, ``margins.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -117,8 +126,15 @@ R6 to R8 are layouts of the same frozen RTL with the flow changes of
 of aa1750c: R6 with Metal5 straps over the ACS array alone, R7 over three
 units, and R8, the final layout, with straps run on to the SRAM halos (flow
 of commit f06d53d). Their overflow is that of global routing, in tracks,
-which detailed routing resolved in each. ``signoff.csv`` holds the figures
-of R8, against which the sign-off's record check compares a new run. R9
-is ``make signoff`` and ``make handoff-all`` from a clean clone of the
-release commit, 879da3b.
+which detailed routing resolved in each. R9 is ``make signoff`` and
+``make handoff-all`` from a clean clone of the commit of release 1.0,
+879da3b; its record check compared with the figures of R7, which were then
+those of ``signoff.csv`` (the earlier text of this page named R8's, in
+error).
+
+R10 is the layout of release 1.1: the flow of commit 2a1a075, which adds
+straps at rail ends by SRAMs and round the supply taps and spreads the
+clock-tree cells one move at a time (``ir_hotspots.rst``). Its run wrote
+``signoff.csv``, against which the sign-off's record check compares a new
+run.
 

@@ -1,5 +1,5 @@
 .. This file is written by make timing-record (scripts/timing_record.py) from the
-   sign-off run of R8; it is not edited by hand.
+   sign-off run of R10; it is not edited by hand.
 
 1 Worst paths
 =============
@@ -18,110 +18,110 @@ The following table gives the five worst late paths of each mode at the slow cor
      - Slack (ns)
      - Stage (ns)
    * - func
-     - ``u_softbuf.u_sram2.u_macro/A_DOUT[30]``
-     - ``u_mbist.g_sbuf[2].u_collar.captured[30]$_DFFE_PP0P_/D``
+     - ``u_softbuf.u_sram3.u_macro/A_DOUT[1]``
+     - ``u_mbist.g_sbuf[3].u_collar.captured[1]$_DFFE_PP0P_/D``
      - clk_core
      - setup
-     - +0.641
-     - SRAM access 6.748
+     - +0.628
+     - SRAM access 6.763
+   * -
+     - ``u_softbuf.u_sram7.u_macro/A_DOUT[6]``
+     - ``u_mbist.g_sbuf[7].u_collar.captured[6]$_DFFE_PP0P_/D``
+     - clk_core
+     - setup
+     - +0.673
+     - SRAM access 6.763
    * -
      - ``u_softbuf.u_sram5.u_macro/A_DOUT[8]``
      - ``u_softbuf.captured[168]$_DFFE_PP0P_/D``
      - clk_core
      - setup
-     - +0.741
-     - SRAM access 6.740
+     - +0.708
+     - SRAM access 6.737
    * -
-     - ``u_softbuf.u_sram5.u_macro/A_DOUT[3]``
-     - ``u_softbuf.captured[163]$_DFFE_PP0P_/D``
+     - ``u_softbuf.u_sram7.u_macro/A_DOUT[7]``
+     - ``u_mbist.g_sbuf[7].u_collar.captured[7]$_DFFE_PP0P_/D``
      - clk_core
      - setup
-     - +0.744
-     - SRAM access 6.760
+     - +0.720
+     - SRAM access 6.768
    * -
-     - ``u_softbuf.u_sram5.u_macro/A_DOUT[10]``
-     - ``u_softbuf.captured[170]$_DFFE_PP0P_/D``
+     - ``u_softbuf.u_sram5.u_macro/A_DOUT[24]``
+     - ``u_softbuf.captured[184]$_DFFE_PP0P_/D``
      - clk_core
      - setup
-     - +0.749
-     - SRAM access 6.755
-   * -
-     - ``u_softbuf.u_sram5.u_macro/A_DOUT[6]``
-     - ``u_softbuf.captured[166]$_DFFE_PP0P_/D``
-     - clk_core
-     - setup
-     - +0.755
-     - SRAM access 6.741
+     - +0.721
+     - SRAM access 6.792
    * - shift
      - ``u_cdc.core_cfg_valid$_DFFE_PP0P_/Q``
      - ``u_cdc.u_core_ready_sync.first$_DFF_PP0_/D``
      - clk_core to clk_apb
      - max delay
-     - +7.590
-     - clock-to-Q 0.638
+     - +7.615
+     - clock-to-Q 0.622
    * -
      - ``u_cdc.status_hold_core[46]$_DFFE_PP_/Q``
      - ``u_cdc.apb_hits[14]$_DFFE_PP0P_/D``
      - clk_core to clk_apb
      - max delay
-     - +7.679
-     - clock-to-Q 0.445
+     - +7.684
+     - clock-to-Q 0.442
    * -
      - ``u_cdc.cfg_hold_apb[119]$_DFFE_PP_/Q``
      - ``u_cdc.core_id_value[112]$_DFFE_PP0P_/D``
      - clk_apb to clk_core
      - max delay
      - +7.708
-     - clock-to-Q 0.424
+     - clock-to-Q 0.423
    * -
      - ``u_cdc.cfg_hold_apb[30]$_DFFE_PP_/Q``
      - ``u_cdc.core_id_value[23]$_DFFE_PP0P_/D``
      - clk_apb to clk_core
      - max delay
-     - +7.708
+     - +7.710
      - clock-to-Q 0.422
    * -
-     - ``u_cdc.cfg_hold_apb[83]$_DFFE_PP_/Q``
-     - ``u_cdc.core_id_value[76]$_DFFE_PP0P_/D``
+     - ``u_cdc.cfg_hold_apb[74]$_DFFE_PP_/Q``
+     - ``u_cdc.core_id_value[67]$_DFFE_PP0P_/D``
      - clk_apb to clk_core
      - max delay
-     - +7.711
-     - clock-to-Q 0.423
+     - +7.714
+     - clock-to-Q 0.416
    * - mbist
-     - ``u_softbuf.u_sram2.u_macro/A_DOUT[30]``
-     - ``u_mbist.g_sbuf[2].u_collar.captured[30]$_DFFE_PP0P_/D``
+     - ``u_softbuf.u_sram3.u_macro/A_DOUT[1]``
+     - ``u_mbist.g_sbuf[3].u_collar.captured[1]$_DFFE_PP0P_/D``
      - clk_core
      - setup
-     - +0.641
-     - SRAM access 6.748
+     - +0.628
+     - SRAM access 6.763
+   * -
+     - ``u_softbuf.u_sram7.u_macro/A_DOUT[6]``
+     - ``u_mbist.g_sbuf[7].u_collar.captured[6]$_DFFE_PP0P_/D``
+     - clk_core
+     - setup
+     - +0.673
+     - SRAM access 6.763
    * -
      - ``u_softbuf.u_sram5.u_macro/A_DOUT[8]``
      - ``u_softbuf.captured[168]$_DFFE_PP0P_/D``
      - clk_core
      - setup
-     - +0.741
-     - SRAM access 6.740
+     - +0.708
+     - SRAM access 6.737
    * -
-     - ``u_softbuf.u_sram5.u_macro/A_DOUT[3]``
-     - ``u_softbuf.captured[163]$_DFFE_PP0P_/D``
+     - ``u_softbuf.u_sram7.u_macro/A_DOUT[7]``
+     - ``u_mbist.g_sbuf[7].u_collar.captured[7]$_DFFE_PP0P_/D``
      - clk_core
      - setup
-     - +0.744
-     - SRAM access 6.760
+     - +0.720
+     - SRAM access 6.768
    * -
-     - ``u_softbuf.u_sram5.u_macro/A_DOUT[10]``
-     - ``u_softbuf.captured[170]$_DFFE_PP0P_/D``
+     - ``u_softbuf.u_sram5.u_macro/A_DOUT[24]``
+     - ``u_softbuf.captured[184]$_DFFE_PP0P_/D``
      - clk_core
      - setup
-     - +0.749
-     - SRAM access 6.755
-   * -
-     - ``u_softbuf.u_sram5.u_macro/A_DOUT[6]``
-     - ``u_softbuf.captured[166]$_DFFE_PP0P_/D``
-     - clk_core
-     - setup
-     - +0.755
-     - SRAM access 6.741
+     - +0.721
+     - SRAM access 6.792
 
 The following table gives the stages of the worst late path of each mode in ns. Start is the clock-to-Q, SRAM access or input delay, and library is the setup or recovery time or the output delay.
 
@@ -141,38 +141,38 @@ The following table gives the stages of the worst late path of each mode in ns. 
      - CRPR
      - Slack
    * - func
-     - 1.057
-     - 6.748
-     - 0.248
+     - 1.063
+     - 6.763
+     - 0.241
      - 0.537
-     - 0.066
-     - 1.114
-     - 0.326
+     - 0.065
+     - 1.134
+     - 0.332
      - 0.260
-     - 0.069
-     - +0.641
+     - 0.054
+     - +0.628
    * - shift
      - 0.000
-     - 0.638
+     - 0.622
      - 0.000
      - 0.000
-     - 0.014
+     - 0.013
      - 0.000
-     - 0.457
+     - 0.450
      - 0.000
      - 0.000
-     - +7.590
+     - +7.615
    * - mbist
-     - 1.057
-     - 6.748
-     - 0.248
+     - 1.063
+     - 6.763
+     - 0.241
      - 0.537
-     - 0.066
-     - 1.114
-     - 0.326
+     - 0.065
+     - 1.134
+     - 0.332
      - 0.260
-     - 0.069
-     - +0.641
+     - 0.054
+     - +0.628
 
 The following table gives the five worst early paths of each mode at the fast corner (fast_1p32V_m40C). The stage is the largest of the library hold or removal time (the output delay at a port), the lateness of the capture clock behind the launch clock and the uncertainty.
 
@@ -188,110 +188,110 @@ The following table gives the five worst early paths of each mode at the fast co
      - Slack (ns)
      - Stage (ns)
    * - func
-     - ``u_regs.prdata[25]$_DFFE_PP0P_/Q``
-     - ``apb_prdata[25]``
-     - clk_apb
-     - output hold
-     - +0.135
-     - uncertainty 0.050
-   * -
-     - ``u_decoder.u_acs.metric[365]$_DFFE_PP0P_/Q``
-     - ``u_decoder.u_acs.metric[366]$_DFFE_PP0P_/SCD``
-     - clk_core
-     - hold
-     - +0.136
-     - capture clock lateness 0.069
-   * -
-     - ``u_regs.prdata[2]$_DFFE_PP0P_/Q``
-     - ``apb_prdata[2]``
-     - clk_apb
-     - output hold
-     - +0.138
-     - uncertainty 0.050
-   * -
-     - ``u_decoder.u_acs.metric[416]$_DFFE_PP0P_/Q``
-     - ``u_decoder.u_acs.metric[83]$_DFFE_PP0P_/SCD``
-     - clk_core
-     - hold
-     - +0.139
-     - capture clock lateness 0.078
-   * -
-     - ``u_ingest.set_id_value[115]$_DFFE_PP0P_/Q``
-     - ``u_ingest.set_id_value[114]$_DFFE_PP0P_/SCD``
-     - clk_core
-     - hold
-     - +0.140
-     - capture clock lateness 0.079
-   * - shift
-     - ``scan_in[4]``
-     - ``u_cdc.core_region[1]$_DFFE_PP0P_/SCD``
+     - ``u_ingest.wr_llr[19]$_DFFE_PP0P_/Q``
+     - ``u_softbuf.u_sram7.u_macro/A_DIN[7]``
      - clk_core
      - hold
      - +0.132
-     - uncertainty 0.050
+     - library hold time 0.336
    * -
-     - ``u_regs.prdata[25]$_DFFE_PP0P_/Q``
-     - ``apb_prdata[25]``
+     - ``u_ingest.wr_llr[19]$_DFFE_PP0P_/Q``
+     - ``u_softbuf.u_sram7.u_macro/A_DIN[13]``
+     - clk_core
+     - hold
+     - +0.134
+     - library hold time 0.335
+   * -
+     - ``u_regs.prdata[21]$_DFFE_PP0P_/Q``
+     - ``apb_prdata[21]``
      - clk_apb
      - output hold
-     - +0.135
+     - +0.134
      - uncertainty 0.050
    * -
      - ``u_decoder.u_acs.metric[365]$_DFFE_PP0P_/Q``
      - ``u_decoder.u_acs.metric[366]$_DFFE_PP0P_/SCD``
      - clk_core
      - hold
-     - +0.136
-     - capture clock lateness 0.069
+     - +0.134
+     - capture clock lateness 0.071
    * -
-     - ``u_regs.prdata[2]$_DFFE_PP0P_/Q``
-     - ``apb_prdata[2]``
+     - ``u_regs.prdata[25]$_DFFE_PP0P_/Q``
+     - ``apb_prdata[25]``
      - clk_apb
      - output hold
-     - +0.138
+     - +0.137
      - uncertainty 0.050
-   * -
-     - ``u_decoder.u_acs.metric[416]$_DFFE_PP0P_/Q``
-     - ``u_decoder.u_acs.metric[83]$_DFFE_PP0P_/SCD``
+   * - shift
+     - ``scan_in[5]``
+     - ``u_cdc.core_id_value[3]$_DFFE_PP0P_/SCD``
      - clk_core
      - hold
-     - +0.139
-     - capture clock lateness 0.078
+     - +0.120
+     - capture clock lateness 0.051
+   * -
+     - ``u_ingest.wr_llr[19]$_DFFE_PP0P_/Q``
+     - ``u_softbuf.u_sram7.u_macro/A_DIN[7]``
+     - clk_core
+     - hold
+     - +0.132
+     - library hold time 0.336
+   * -
+     - ``u_ingest.wr_llr[19]$_DFFE_PP0P_/Q``
+     - ``u_softbuf.u_sram7.u_macro/A_DIN[13]``
+     - clk_core
+     - hold
+     - +0.134
+     - library hold time 0.335
+   * -
+     - ``u_regs.prdata[21]$_DFFE_PP0P_/Q``
+     - ``apb_prdata[21]``
+     - clk_apb
+     - output hold
+     - +0.134
+     - uncertainty 0.050
+   * -
+     - ``u_decoder.u_acs.metric[365]$_DFFE_PP0P_/Q``
+     - ``u_decoder.u_acs.metric[366]$_DFFE_PP0P_/SCD``
+     - clk_core
+     - hold
+     - +0.134
+     - capture clock lateness 0.071
    * - mbist
-     - ``u_regs.prdata[25]$_DFFE_PP0P_/Q``
-     - ``apb_prdata[25]``
+     - ``u_ingest.wr_llr[19]$_DFFE_PP0P_/Q``
+     - ``u_softbuf.u_sram7.u_macro/A_DIN[7]``
+     - clk_core
+     - hold
+     - +0.132
+     - library hold time 0.336
+   * -
+     - ``u_ingest.wr_llr[19]$_DFFE_PP0P_/Q``
+     - ``u_softbuf.u_sram7.u_macro/A_DIN[13]``
+     - clk_core
+     - hold
+     - +0.134
+     - library hold time 0.335
+   * -
+     - ``u_regs.prdata[21]$_DFFE_PP0P_/Q``
+     - ``apb_prdata[21]``
      - clk_apb
      - output hold
-     - +0.135
+     - +0.134
      - uncertainty 0.050
    * -
      - ``u_decoder.u_acs.metric[365]$_DFFE_PP0P_/Q``
      - ``u_decoder.u_acs.metric[366]$_DFFE_PP0P_/SCD``
      - clk_core
      - hold
-     - +0.136
-     - capture clock lateness 0.069
+     - +0.134
+     - capture clock lateness 0.071
    * -
-     - ``u_regs.prdata[2]$_DFFE_PP0P_/Q``
-     - ``apb_prdata[2]``
+     - ``u_regs.prdata[25]$_DFFE_PP0P_/Q``
+     - ``apb_prdata[25]``
      - clk_apb
      - output hold
-     - +0.138
+     - +0.137
      - uncertainty 0.050
-   * -
-     - ``u_decoder.u_acs.metric[416]$_DFFE_PP0P_/Q``
-     - ``u_decoder.u_acs.metric[83]$_DFFE_PP0P_/SCD``
-     - clk_core
-     - hold
-     - +0.139
-     - capture clock lateness 0.078
-   * -
-     - ``u_ingest.set_id_value[115]$_DFFE_PP0P_/Q``
-     - ``u_ingest.set_id_value[114]$_DFFE_PP0P_/SCD``
-     - clk_core
-     - hold
-     - +0.140
-     - capture clock lateness 0.079
 
 The following table gives the times of the worst early path of each mode in ns. Data is the arrival after the launch clock latency, and library is the hold or removal time or the output delay.
 
@@ -308,29 +308,29 @@ The following table gives the times of the worst early path of each mode in ns. 
      - CRPR
      - Slack
    * - func
-     - 0.233
-     - 0.205
-     - 0.261
-     - 0.000
+     - 0.530
+     - 0.461
+     - 0.498
+     - 0.336
      - 0.050
-     - -0.007
-     - +0.135
-   * - shift
-     - 0.512
-     - 0.123
-     - 0.558
-     - -0.105
-     - 0.050
-     - 0.000
+     - -0.026
      - +0.132
-   * - mbist
-     - 0.233
-     - 0.205
-     - 0.261
-     - 0.000
+   * - shift
+     - 0.519
+     - 0.117
+     - 0.570
+     - -0.103
      - 0.050
-     - -0.007
-     - +0.135
+     - 0.000
+     - +0.120
+   * - mbist
+     - 0.530
+     - 0.461
+     - 0.498
+     - 0.336
+     - 0.050
+     - -0.026
+     - +0.132
 
 Neither synchronized reset is among the five worst late or early paths of any mode.
 
@@ -351,10 +351,10 @@ The following table gives the worst recovery slack at the slow corner and the wo
      - Endpoint
    * - ``rst_core_n``
      - func
-     - +2.724
-     - ``u_mbist.g_sbuf[2].u_collar.captured[23]$_DFFE_PP0P_/RESET_B``
-     - +0.483
-     - ``u_ingest.set_id_value[136]$_DFFE_PP0P_/RESET_B``
+     - +2.135
+     - ``u_ingest.skid_tail[16]$_DFF_PP0_/RESET_B``
+     - +0.497
+     - ``u_ingest.set_id_value[140]$_DFFE_PP0P_/RESET_B``
    * - ``rst_core_n``
      - shift
      - none
@@ -363,16 +363,16 @@ The following table gives the worst recovery slack at the slow corner and the wo
      - held at 1 by case analysis
    * - ``rst_core_n``
      - mbist
-     - +2.724
-     - ``u_mbist.g_sbuf[2].u_collar.captured[23]$_DFFE_PP0P_/RESET_B``
-     - +0.483
-     - ``u_ingest.set_id_value[136]$_DFFE_PP0P_/RESET_B``
+     - +2.135
+     - ``u_ingest.skid_tail[16]$_DFF_PP0_/RESET_B``
+     - +0.497
+     - ``u_ingest.set_id_value[140]$_DFFE_PP0P_/RESET_B``
    * - ``rst_apb_n``
      - func
-     - +16.838
-     - ``u_regs.id_value[6]$_DFFE_PP0P_/RESET_B``
-     - +0.322
-     - ``u_regs.id_value[34]$_DFFE_PP0P_/RESET_B``
+     - +17.145
+     - ``u_regs.prdata[25]$_DFFE_PP0P_/RESET_B``
+     - +0.325
+     - ``u_cdc.apb_dropped[9]$_DFFE_PP0P_/RESET_B``
    * - ``rst_apb_n``
      - shift
      - none
@@ -381,10 +381,10 @@ The following table gives the worst recovery slack at the slow corner and the wo
      - held at 1 by case analysis
    * - ``rst_apb_n``
      - mbist
-     - +16.838
-     - ``u_regs.id_value[6]$_DFFE_PP0P_/RESET_B``
-     - +0.322
-     - ``u_regs.id_value[34]$_DFFE_PP0P_/RESET_B``
+     - +17.145
+     - ``u_regs.prdata[25]$_DFFE_PP0P_/RESET_B``
+     - +0.325
+     - ``u_cdc.apb_dropped[9]$_DFFE_PP0P_/RESET_B``
 
 The following table gives the fan-out of each synchronized reset. Levels count the buffers and inverters between the synchronizer and a reset pin, logic is the test bypass in the tree, and other loads are pins that are no reset pins.
 
@@ -402,15 +402,15 @@ The following table gives the fan-out of each synchronized reset. Levels count t
    * - ``rst_core_n``
      - ``u_core_reset.second$_DFF_PN0_/Q``
      - 4,473
-     - 868
-     - 4 to 23
+     - 1,110
+     - 5 to 36
      - ``_26986_ (sg13g2_mux2_1)``
      - ``u_cdc.cfg_req_core$_DFFE_PP0P_/SCD``
    * - ``rst_apb_n``
      - ``u_apb_reset.second$_DFF_PN0_/Q``
      - 235
-     - 46
-     - 2 to 6
+     - 63
+     - 2 to 7
      - ``_26115_ (sg13g2_mux2_2)``
      - ``u_regs.pslverr$_DFFE_PP0P_/SCD``
 
@@ -466,152 +466,152 @@ The following table gives the insertion delay at the sinks in ns, midway between
    * - clk_core
      - func
      - slow
-     - 0.916
-     - 1.178
-     - 1.244
-     - 0.328
-     - 0.130
-     - 0.634
-     - -0.422
-     - 109.3
-     - 158.8
+     - 0.939
+     - 1.199
+     - 1.275
+     - 0.336
+     - 0.131
+     - 0.628
+     - -0.418
+     - 100.2
+     - 168.7
    * - clk_core
      - func
      - fast
-     - 0.425
-     - 0.539
-     - 0.570
-     - 0.145
-     - 0.066
-     - 0.426
+     - 0.433
+     - 0.546
+     - 0.582
+     - 0.149
+     - 0.067
+     - 0.424
      - -0.217
-     - 49.4
-     - 89.8
+     - 43.5
+     - 85.1
    * - clk_core
      - shift
      - slow
-     - 0.916
-     - 1.178
-     - 1.244
-     - 0.328
-     - 0.130
-     - 0.634
-     - -0.422
-     - 109.3
-     - 158.8
+     - 0.939
+     - 1.199
+     - 1.275
+     - 0.336
+     - 0.131
+     - 0.628
+     - -0.418
+     - 100.2
+     - 168.7
    * - clk_core
      - shift
      - fast
-     - 0.425
-     - 0.539
-     - 0.570
-     - 0.145
-     - 0.066
-     - 0.426
+     - 0.433
+     - 0.546
+     - 0.582
+     - 0.149
+     - 0.067
+     - 0.424
      - -0.217
-     - 49.4
-     - 89.8
+     - 43.5
+     - 85.1
    * - clk_core
      - mbist
      - slow
-     - 0.916
-     - 1.178
-     - 1.244
-     - 0.328
-     - 0.130
-     - 0.634
-     - -0.422
-     - 109.3
-     - 158.8
+     - 0.939
+     - 1.199
+     - 1.275
+     - 0.336
+     - 0.131
+     - 0.628
+     - -0.418
+     - 100.2
+     - 168.7
    * - clk_core
      - mbist
      - fast
-     - 0.425
-     - 0.539
-     - 0.570
-     - 0.145
-     - 0.066
-     - 0.426
+     - 0.433
+     - 0.546
+     - 0.582
+     - 0.149
+     - 0.067
+     - 0.424
      - -0.217
-     - 49.4
-     - 89.8
+     - 43.5
+     - 85.1
    * - clk_apb
      - func
      - slow
-     - 0.542
-     - 0.557
-     - 0.570
-     - 0.028
-     - 0.028
-     - 0.666
-     - -0.113
-     - 73.0
-     - 143.0
+     - 0.554
+     - 0.566
+     - 0.578
+     - 0.024
+     - 0.024
+     - 0.660
+     - -0.107
+     - 71.4
+     - 148.0
    * - clk_apb
      - func
      - fast
-     - 0.241
-     - 0.248
-     - 0.255
+     - 0.245
+     - 0.252
+     - 0.259
      - 0.015
      - 0.015
-     - 0.632
-     - -0.079
-     - 31.3
-     - 67.4
+     - 0.628
+     - -0.080
+     - 30.8
+     - 70.7
    * - clk_apb
      - shift
      - slow
-     - 0.542
-     - 0.557
-     - 0.570
-     - 0.028
-     - 0.028
-     - 0.666
-     - -0.112
-     - 73.0
-     - 143.0
+     - 0.554
+     - 0.566
+     - 0.578
+     - 0.024
+     - 0.024
+     - 0.660
+     - -0.107
+     - 71.4
+     - 148.0
    * - clk_apb
      - shift
      - fast
-     - 0.241
-     - 0.248
-     - 0.255
+     - 0.245
+     - 0.252
+     - 0.259
      - 0.015
      - 0.015
-     - 0.632
-     - -0.079
-     - 31.3
-     - 67.4
+     - 0.628
+     - -0.080
+     - 30.8
+     - 70.7
    * - clk_apb
      - mbist
      - slow
-     - 0.542
-     - 0.557
-     - 0.570
-     - 0.028
-     - 0.028
-     - 0.666
-     - -0.113
-     - 73.0
-     - 143.0
+     - 0.554
+     - 0.566
+     - 0.578
+     - 0.024
+     - 0.024
+     - 0.660
+     - -0.107
+     - 71.4
+     - 148.0
    * - clk_apb
      - mbist
      - fast
-     - 0.241
-     - 0.248
-     - 0.255
+     - 0.245
+     - 0.252
+     - 0.259
      - 0.015
      - 0.015
-     - 0.632
-     - -0.079
-     - 31.3
-     - 67.4
+     - 0.628
+     - -0.080
+     - 30.8
+     - 70.7
 
 4 Agreement with the sign-off
 =============================
 
-The following table gives the worst late and early slack of each session in ns, as this timer gives it and on the sign-off's basis, against the figures of the sign-off run (``the sign-off run of R8``), with the difference in ps. On the sign-off's basis the latency of an output delay's reference register is taken late in setup and early in hold, without CRPR.
+The following table gives the worst late and early slack of each session in ns, as this timer gives it and on the sign-off's basis, against the figures of the sign-off run (``build/signoff/ambd``), with the difference in ps. On the sign-off's basis the latency of an output delay's reference register is taken late in setup and early in hold, without CRPR.
 
 .. list-table::
    :header-rows: 1
@@ -629,64 +629,64 @@ The following table gives the worst late and early slack of each session in ns, 
      - Apart
    * - func
      - slow
-     - +0.6412
-     - +0.6412
-     - +0.6426
-     - -1.4
-     - +0.3315
-     - +0.3315
-     - +0.3314
-     - +0.1
+     - +0.6281
+     - +0.6281
+     - +0.6307
+     - -2.6
+     - +0.3337
+     - +0.3337
+     - +0.3338
+     - -0.1
    * - func
      - fast
-     - +2.2318
-     - +2.2693
-     - +2.2693
+     - +2.2442
+     - +2.2653
+     - +2.2653
      - +0.0
-     - +0.1349
-     - +0.1362
-     - +0.1364
-     - -0.1
+     - +0.1320
+     - +0.1320
+     - +0.1318
+     - +0.2
    * - shift
      - slow
-     - +7.5902
-     - +7.5902
-     - +7.5910
-     - -0.8
-     - +0.3315
-     - +0.3315
-     - +0.3314
-     - +0.1
+     - +7.6150
+     - +7.6150
+     - +7.6157
+     - -0.7
+     - +0.3336
+     - +0.3336
+     - +0.3338
+     - -0.2
    * - shift
      - fast
-     - +8.2916
-     - +8.2916
-     - +8.2915
+     - +8.2989
+     - +8.2989
+     - +8.2989
      - +0.0
-     - +0.1325
-     - +0.1325
-     - +0.1329
-     - -0.4
+     - +0.1196
+     - +0.1196
+     - +0.1199
+     - -0.3
    * - mbist
      - slow
-     - +0.6412
-     - +0.6412
-     - +0.6426
-     - -1.4
-     - +0.3315
-     - +0.3315
-     - +0.3314
-     - +0.1
+     - +0.6281
+     - +0.6281
+     - +0.6307
+     - -2.6
+     - +0.3337
+     - +0.3337
+     - +0.3338
+     - -0.1
    * - mbist
      - fast
-     - +2.2318
-     - +2.2693
-     - +2.2693
+     - +2.2442
+     - +2.2653
+     - +2.2653
      - +0.0
-     - +0.1349
-     - +0.1362
-     - +0.1364
-     - -0.1
+     - +0.1320
+     - +0.1320
+     - +0.1318
+     - +0.2
 
 The following table gives the mean insertion delay of the flops against the mean clock arrival that the sign-off counts port budgets from, in ns with the difference in ps.
 
@@ -703,74 +703,74 @@ The following table gives the mean insertion delay of the flops against the mean
    * - clk_core
      - func
      - slow
-     - 1.1793
-     - 1.1794
-     - -0.1
+     - 1.1998
+     - 1.2000
+     - -0.2
    * - clk_apb
      - func
      - slow
-     - 0.5574
-     - 0.5577
-     - -0.3
+     - 0.5660
+     - 0.5664
+     - -0.4
    * - clk_core
      - func
      - fast
-     - 0.5391
-     - 0.5390
-     - +0.2
+     - 0.5465
+     - 0.5464
+     - +0.1
    * - clk_apb
      - func
      - fast
-     - 0.2481
-     - 0.2481
-     - +0.0
+     - 0.2524
+     - 0.2523
+     - +0.1
    * - clk_core
      - shift
      - slow
-     - 1.1793
-     - 1.1794
-     - -0.1
+     - 1.1998
+     - 1.2000
+     - -0.2
    * - clk_apb
      - shift
      - slow
-     - 0.5574
-     - 0.5577
-     - -0.3
+     - 0.5660
+     - 0.5664
+     - -0.4
    * - clk_core
      - shift
      - fast
-     - 0.5391
-     - 0.5390
-     - +0.2
+     - 0.5465
+     - 0.5464
+     - +0.1
    * - clk_apb
      - shift
      - fast
-     - 0.2481
-     - 0.2481
-     - +0.0
+     - 0.2524
+     - 0.2523
+     - +0.1
    * - clk_core
      - mbist
      - slow
-     - 1.1793
-     - 1.1794
-     - -0.1
+     - 1.1998
+     - 1.2000
+     - -0.2
    * - clk_apb
      - mbist
      - slow
-     - 0.5574
-     - 0.5577
-     - -0.3
+     - 0.5660
+     - 0.5664
+     - -0.4
    * - clk_core
      - mbist
      - fast
-     - 0.5391
-     - 0.5390
-     - +0.2
+     - 0.5465
+     - 0.5464
+     - +0.1
    * - clk_apb
      - mbist
      - fast
-     - 0.2481
-     - 0.2481
-     - +0.0
+     - 0.2524
+     - 0.2523
+     - +0.1
 
-The largest difference is 1.4 ps (setup slack of mbist at slow_1p08V_125C), against 5.0 ps allowed.
+The largest difference is 2.6 ps (setup slack of mbist at slow_1p08V_125C), against 5.0 ps allowed.
