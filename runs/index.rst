@@ -110,6 +110,15 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 1,633,043
      - ``signoff_r10.rst``, ``ir_hotspots.rst``, ``margins.rst``
+   * - R11
+     - clean clone, SIGNOFF PASS
+     - +0.631
+     - 0
+     - +0.120
+     - 
+     - 0
+     - 1,633,043
+     - ``release.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -136,5 +145,6 @@ R10 is the layout of release 1.1: the flow of commit 2a1a075, which adds
 straps at rail ends by SRAMs and round the supply taps and spreads the
 clock-tree cells one move at a time (``ir_hotspots.rst``). Its run wrote
 ``signoff.csv``, against which the sign-off's record check compares a new
-run.
+run. R11 is ``make signoff`` and ``make handoff-all`` from a clean clone of
+the commit of release 1.1, c448ab4.
 

@@ -1,13 +1,89 @@
-=================================
-R9 Release 1.0 from a Clean Clone
-=================================
+=====================================
+Releases from a Clean Clone (R9, R11)
+=====================================
+
+Each release is checked by running ``make signoff`` and then ``make
+handoff-all`` in a clean clone of its commit, with an empty build folder
+and an empty home folder, on this machine, with nothing taken from earlier
+runs. R11 is that run for release 1.1, R9 for release 1.0.
+
+1 Release 1.1 (R11)
+===================
+
+Release 1.1 is commit c448ab4. ``make signoff`` synthesized the frozen RTL,
+built the layout to GDS, ran the whole sign-off and then the project's own
+checks. It ended in **SIGNOFF PASS** and ``6 passed, 0 failed`` in 28
+minutes. The lock check was not applicable there, because the clone stood
+where no locked copy of the limits was at hand; it passed in R10 from the
+project's own folder. The record check compared the main figures with
+``runs/signoff.csv``, written by R10, and passed 19 of 19. ``make
+handoff-all`` then wrote the hand-off views from that run and checked them,
+in 10 minutes, exit 0.
+
+The following table compares the clean clone's figures with those of R10
+(``runs/signoff.csv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - R10
+     - Clean clone
+     - Apart
+   * - Setup slack (ns)
+     - 0.630699
+     - 0.630699
+     - 0
+   * - Hold slack (ns)
+     - 0.119895
+     - 0.119895
+     - 0
+   * - Power in the virus window (mW)
+     - 59.97
+     - 59.97
+     - 0
+   * - Worst static drop (mV)
+     - 4.589
+     - 4.589
+     - 0
+   * - Cell area (um2)
+     - 616,390
+     - 616,390
+     - 0
+   * - Wire length (um)
+     - 2,280,514
+     - 2,280,514
+     - 0
+   * - Synthesized cells
+     - 30,249
+     - 30,249
+     - 0
+
+The final DEF of the clone is byte for byte the DEF of R10.
+
+The hand-off check read back the LEF abstract and the three Liberty views,
+and compared the views' timing with the sign-off run in each mode and
+corner: 18 comparisons, the largest difference 39 ps of setup at the
+typical corner in func and mbist, within its allowance of 44 ps.
+
+``.ci/run`` on a clean clone of commit c448ab4 (``make ci``) ended in CI
+PASS in 8 minutes.
+
+The clean clone repeated nothing outside ``make signoff`` and ``make
+handoff-all``: ``make prove-origin`` was last run on the frozen RTL for
+R8, and ``make timing-record`` and ``make ir-tiles`` were run on R10 in
+the project's folder only.
+
+2 Release 1.0 (R9)
+==================
 
 Release 1.0 is commit 879da3b. A clean clone of it, with an empty build
 folder and an empty home folder, ran ``make signoff`` and then ``make
 handoff-all`` on this machine, with nothing taken from earlier runs.
 
-1 Result
-========
+R9 result
+---------
 
 ``make signoff`` synthesized the frozen RTL, built the layout to GDS, ran
 the whole sign-off and then the project's own checks. It ended in
@@ -18,7 +94,7 @@ the limits was at hand; it passed in R8 from the project's own folder.
 checked them, in 13 minutes, exit 0.
 
 The following table compares the clean clone's figures with those of R8
-(``runs/signoff.csv``).
+(``runs/signoff_r8.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -55,21 +131,22 @@ The following table compares the clean clone's figures with those of R8
 
 The final DEF of the clone is byte for byte the DEF of R8; the GDS differs
 only in its stream header. The record check of the sign-off, which holds
-the main figures within 2% of ``runs/signoff.csv``, passed.
+the main figures within 2% of ``runs/signoff.csv``, passed; that file then
+held the figures of R7, not of R8 as this record said at first.
 
 The hand-off check read back the LEF abstract and the three Liberty views,
 and compared the views' timing with the sign-off run in each mode and
 corner: 18 comparisons, the largest difference 39 ps of setup at the
 typical corner in func and mbist, within its allowance of 44 ps.
 
-2 CI
-====
+R9 CI
+-----
 
 ``.ci/run`` on a clean clone of commit 879da3b (``make ci``) ended in CI
 PASS in 7 minutes.
 
-3 Not run
-=========
+R9 not run
+----------
 
 The clean clone repeated nothing outside ``make signoff`` and ``make
 handoff-all``: ``make prove-origin``, ``make timing-record`` and ``make
