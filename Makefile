@@ -46,6 +46,8 @@ include scripts/handoff.mk
 include tools/handoff.mk
 include tools/record.mk
 include scripts/ir.mk
+include tools/power.mk
+include scripts/power.mk
 
 early: place
 	$(SIGNOFF) --early $(BUILD)/place/ambd.def --out $(BUILD)/signoff/early
