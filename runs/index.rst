@@ -119,6 +119,15 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 1,633,043
      - ``release.rst``
+   * - R12
+     - idle power, R10 layout
+     - +0.631
+     - 0
+     - +0.120
+     - 
+     - 0
+     - 1,633,043
+     - ``power_idle.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -148,3 +157,6 @@ clock-tree cells one move at a time (``ir_hotspots.rst``). Its run wrote
 run. R11 is ``make signoff`` and ``make handoff-all`` from a clean clone of
 the commit of release 1.1, c448ab4.
 
+R12 measures the idle power of the R10 layout with ``make power-idle``. It
+is 33.5 mW at the typical corner between subframes, against 60.0 mW in the
+power-virus window. Its timing and area figures are R10's.
