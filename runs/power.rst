@@ -35,7 +35,7 @@ left out. The following table gives the figures at the typical corner.
 
 Both rails are fed only at their five TopMetal2 taps (three north, two
 south), which the sign-off configuration gives as the sources. The drop at
-1.25 times the virus power is 0.54%, against the customer's 2%. The map
+1.25 times the virus power is 0.54%, against the specification's limit of 2%. The map
 (``doc/img/ir_map.png``, drawn by ``scripts/ir_map.py``, VDD left, VSS
 right, scale top at 1.6%) shows no hot spot: the largest drops lie in the
 middle band beside the ACS array and towards the FIFOs, far from the taps,
