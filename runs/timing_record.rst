@@ -1,6 +1,5 @@
 .. This file is written by make timing-record (scripts/timing_record.py) from the
    sign-off run of R10; it is not edited by hand.
-
 1 Worst paths
 =============
 
@@ -608,7 +607,152 @@ The following table gives the insertion delay at the sinks in ns, midway between
      - 30.8
      - 70.7
 
-4 Agreement with the sign-off
+4 Clock gates
+=============
+
+The netlist has no clock gates.
+
+5 SRAM read paths
+=================
+
+The following table gives the worst read path of each SRAM in the func mode, in ns: its setup slack at the slow corner and hold slack at the fast corner, each with the launch latency at the SRAM's clock pin, the capture latency at the register and the common-path credit (CRPR).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 7 7 7 6 7 7 7 6
+
+   * - SRAM
+     - Endpoint
+     - Setup
+     - Launch
+     - Capture
+     - CRPR
+     - Hold
+     - Launch
+     - Capture
+     - CRPR
+   * - ``u_decoder.u_survivor.u_sram0.u_macro``
+     - ``u_decoder.u_survivor.captured[54]$_DFFE_PP0P_/D``
+     - +1.821
+     - 0.986
+     - 1.120
+     - 0.035
+     - +1.838
+     - 0.412
+     - 0.590
+     - -0.017
+   * - ``u_decoder.u_survivor.u_sram1.u_macro``
+     - ``u_decoder.u_survivor.captured[66]$_DFFE_PP0P_/D``
+     - +1.795
+     - 1.079
+     - 1.116
+     - 0.035
+     - +1.860
+     - 0.444
+     - 0.575
+     - -0.017
+   * - ``u_fifo.u_sram_high.u_macro``
+     - ``u_fifo.captured[52]$_DFFE_PP0P_/D``
+     - +1.548
+     - 1.060
+     - 1.139
+     - 0.071
+     - +1.803
+     - 0.435
+     - 0.578
+     - -0.033
+   * - ``u_fifo.u_sram_low.u_macro``
+     - ``u_fifo.captured[13]$_DFFE_PP0P_/D``
+     - +1.673
+     - 1.042
+     - 1.138
+     - 0.071
+     - +1.809
+     - 0.437
+     - 0.578
+     - -0.033
+   * - ``u_softbuf.u_sram0.u_macro``
+     - ``u_softbuf.captured[29]$_DFFE_PP0P_/D``
+     - +0.830
+     - 1.117
+     - 1.130
+     - 0.071
+     - +2.295
+     - 0.458
+     - 0.590
+     - -0.033
+   * - ``u_softbuf.u_sram1.u_macro``
+     - ``u_mbist.g_sbuf[1].u_collar.captured[9]$_DFFE_PP0P_/D``
+     - +0.828
+     - 1.114
+     - 1.131
+     - 0.054
+     - +2.301
+     - 0.456
+     - 0.591
+     - -0.026
+   * - ``u_softbuf.u_sram2.u_macro``
+     - ``u_mbist.g_sbuf[2].u_collar.captured[30]$_DFFE_PP0P_/D``
+     - +0.737
+     - 1.111
+     - 1.136
+     - 0.071
+     - +2.293
+     - 0.442
+     - 0.590
+     - -0.033
+   * - ``u_softbuf.u_sram3.u_macro``
+     - ``u_mbist.g_sbuf[3].u_collar.captured[1]$_DFFE_PP0P_/D``
+     - +0.628
+     - 1.063
+     - 1.134
+     - 0.054
+     - +2.272
+     - 0.446
+     - 0.589
+     - -0.026
+   * - ``u_softbuf.u_sram4.u_macro``
+     - ``u_softbuf.captured[150]$_DFFE_PP0P_/D``
+     - +0.865
+     - 1.089
+     - 1.116
+     - 0.054
+     - +2.284
+     - 0.460
+     - 0.596
+     - -0.026
+   * - ``u_softbuf.u_sram5.u_macro``
+     - ``u_softbuf.captured[168]$_DFFE_PP0P_/D``
+     - +0.708
+     - 1.086
+     - 1.159
+     - 0.071
+     - +2.211
+     - 0.458
+     - 0.592
+     - -0.033
+   * - ``u_softbuf.u_sram6.u_macro``
+     - ``u_softbuf.captured[221]$_DFFE_PP0P_/D``
+     - +0.834
+     - 1.226
+     - 1.173
+     - 0.071
+     - +2.335
+     - 0.514
+     - 0.596
+     - -0.033
+   * - ``u_softbuf.u_sram7.u_macro``
+     - ``u_mbist.g_sbuf[7].u_collar.captured[6]$_DFFE_PP0P_/D``
+     - +0.673
+     - 1.088
+     - 1.160
+     - 0.071
+     - +2.287
+     - 0.451
+     - 0.608
+     - -0.033
+
+6 Agreement with the sign-off
 =============================
 
 The following table gives the worst late and early slack of each session in ns, as this timer gives it and on the sign-off's basis, against the figures of the sign-off run (``build/signoff/ambd``), with the difference in ps. On the sign-off's basis the latency of an output delay's reference register is taken late in setup and early in hold, without CRPR.

@@ -18,7 +18,7 @@ CLOCKS = ("clk_core", "clk_apb")
 FIELDS = {
     "session": 3, "liberty": 1, "clock": 4, "cell_kind": 2, "listed": 1, "worst": 2, "path": 18,
     "reset": 2, "reset_checks": 4, "reset_sink": 5, "reset_cell": 5,
-    "tree_cell": 6, "sink": 8, "skew": 3, "end": 0,
+    "tree_cell": 6, "sink": 9, "skew": 3, "gate_check": 4, "sram": 2, "end": 0,
 }
 
 
@@ -136,6 +136,8 @@ class Session:
         self.tree_cells = {}
         self.sinks = {}
         self.skews = {}
+        self.gate_checks = {}
+        self.srams = {}
         self.read()
 
     def read(self):
@@ -182,10 +184,15 @@ class Session:
                 self.tree_cells.setdefault(clock, []).append(
                     (kind, instance, cell, int(number(level, where)), number(slew, where)))
             elif tag == "sink":
-                clock, kind, pin, level, early, late, sense, slew = fields
+                clock, kind, pin, level, early, late, sense, slew, gate = fields
                 times = (None, None) if sense == "unclocked" else (number(early, where), number(late, where))
                 self.sinks.setdefault(clock, []).append(
-                    (kind, pin, int(number(level, where)), *times, sense, number(slew, where)))
+                    (kind, pin, int(number(level, where)), *times, sense, number(slew, where), gate))
+            elif tag == "gate_check":
+                gate, side, slack, role = fields
+                self.gate_checks[(gate, side)] = (None if slack == "-" else number(slack, where), role)
+            elif tag == "sram":
+                self.srams[int(number(fields[0], where))] = fields[1]
             elif tag == "skew":
                 self.skews[(fields[0], fields[1])] = number(fields[2], where)
             elif tag == "end":
@@ -209,6 +216,18 @@ class Session:
         for reset in RESETS:
             if reset not in self.resets or not self.reset_sinks.get(reset):
                 fail(f"{table}: reset {reset} has no loads")
+        if not self.srams:
+            fail(f"{table}: no SRAM read path")
+        for index in self.srams:
+            for side in ("max", "min"):
+                if not self.paths.get(f"sram_{index}_{side}"):
+                    fail(f"{table}: SRAM {self.srams[index]} has no {side} read path")
+        for clock, sinks in self.sinks.items():
+            for sink in sinks:
+                if sink[0] == "gate":
+                    for side in ("max", "min"):
+                        if (sink[1].rsplit("/", 1)[0], side) not in self.gate_checks:
+                            fail(f"{table}: clock gate {sink[1]} has no {side} enable check")
 
         for name, paths in self.paths.items():
             self.join_points(name, paths)
@@ -296,8 +315,8 @@ def tree_timing(session, clock):
     sinks = [sink for sink in session.sinks[clock] if sink[5] != "unclocked"]
     if not sinks:
         fail(f"{session.folder}: {clock} reaches none of its sinks in {session.mode}")
-    delays = [(early + late) / 2 for kind, pin, level, early, late, sense, slew in sinks]
-    registers = [(early + late) / 2 for kind, pin, level, early, late, sense, slew in sinks if kind == "register"]
+    delays = [(early + late) / 2 for kind, pin, level, early, late, sense, slew, gate in sinks]
+    registers = [(early + late) / 2 for kind, pin, level, early, late, sense, slew, gate in sinks if kind == "register"]
     if not registers:
         fail(f"{session.folder}: {clock} reaches no register in {session.mode}")
     sink = max(sinks, key=lambda sink: sink[6])
@@ -400,6 +419,8 @@ class Record:
         self.worst_paths()
         self.resets()
         self.clock_trees()
+        self.clock_gates()
+        self.sram_paths()
         self.agreement()
         return "\n".join(self.text).rstrip() + "\n"
 
@@ -584,6 +605,87 @@ class Record:
             rows)
 
     # ---------------------------------------------------------------------
+    # Clock gates
+    # ---------------------------------------------------------------------
+
+    def clock_gates(self):
+        self.text += heading("4 Clock gates")
+        first = self.sessions[(self.modes[0], "slow")]
+        gates = sorted({(clock, sink[1].rsplit("/", 1)[0]) for clock, sinks in first.sinks.items()
+                        for sink in sinks if sink[0] == "gate"}, key=lambda item: item[1])
+        self.keep("clock_gate", "", "", "", "", "gates", str(len(gates)))
+        if not gates:
+            self.text += ["The netlist has no clock gates.", ""]
+            return
+
+        rows = []
+        for clock, gate in gates:
+            cells = [literal(gate), clock]
+            for corner in ("slow", "fast"):
+                session = self.sessions[(self.modes[0], corner)]
+                sinks = [sink for sink in session.sinks[clock] if sink[0] == "register" and sink[5] != "unclocked"]
+                behind = [(sink[3] + sink[4]) / 2 for sink in sinks if sink[7] == gate]
+                free = [(sink[3] + sink[4]) / 2 for sink in sinks if sink[7] == "-"]
+                if not behind:
+                    fail(f"{session.folder}: clock gate {gate} drives no register")
+                if not free:
+                    fail(f"{session.folder}: {clock} has no register on a free branch")
+                mean, free_mean = sum(behind) / len(behind), sum(free) / len(free)
+                for name, value in (("flops", str(len(behind))), ("insertion_mean_ns", mean),
+                                    ("insertion_min_ns", min(behind)), ("insertion_max_ns", max(behind)),
+                                    ("free_mean_ns", free_mean), ("apart_ns", mean - free_mean)):
+                    self.keep("clock_gate", self.modes[0], corner, gate, "", name, value)
+                if corner == "slow":
+                    cells.append(f"{len(behind):,}")
+                cells += [fixed(mean), signed((mean - free_mean) * 1000, 1)]
+            for side, corner in (("max", "slow"), ("min", "fast")):
+                slacks = []
+                for mode in self.modes:
+                    slack, role = self.sessions[(mode, corner)].gate_checks[(gate, side)]
+                    self.keep("clock_gate", mode, corner, gate, "", f"enable_{side}_slack_ns",
+                              slack if slack is not None else f"constant {role}")
+                    if slack is not None:
+                        slacks.append(slack)
+                cells.append(signed(min(slacks)) if slacks else "constant")
+            rows.append(cells)
+        self.text += table(
+            f"The following table gives each clock gate with the flops behind it, their mean insertion delay in ns "
+            f"in the {self.modes[0]} mode and how far it lies from the mean of the same clock's flops on free "
+            f"branches in ps, at both corners, and the worst setup slack (slow) and hold slack (fast) of the "
+            f"gate's enable over the modes in ns.",
+            "24 8 7 8 8 8 8 8 8",
+            ["Gate", "Clock", "Flops", "Slow", "Apart", "Fast", "Apart", "Setup", "Hold"], rows)
+
+    # ---------------------------------------------------------------------
+    # SRAM read paths
+    # ---------------------------------------------------------------------
+
+    def sram_paths(self):
+        rows = []
+        mode = self.modes[0]
+        slow, fast = self.sessions[(mode, "slow")], self.sessions[(mode, "fast")]
+        if slow.srams != fast.srams:
+            fail(f"the SRAMs of {mode} differ between the corners")
+        for index, instance in sorted(slow.srams.items(), key=lambda item: item[1]):
+            late = slow.paths[f"sram_{index}_max"][0]
+            early = fast.paths[f"sram_{index}_min"][0]
+            for corner, path in (("slow", late), ("fast", early)):
+                for name, value in (("endpoint", path.end), ("slack_ns", path.slack),
+                                    ("launch_latency_ns", path.launch_latency),
+                                    ("capture_latency_ns", path.target_latency), ("crpr_ns", path.crpr)):
+                    self.keep("sram_read", mode, corner, instance, "", name, value)
+            rows.append([literal(instance), literal(late.end), signed(late.slack), fixed(late.launch_latency),
+                         fixed(late.target_latency), fixed(late.crpr), signed(early.slack), fixed(early.launch_latency),
+                         fixed(early.target_latency), fixed(early.crpr)])
+        self.text += heading("5 SRAM read paths")
+        self.text += table(
+            f"The following table gives the worst read path of each SRAM in the {mode} mode, in ns: its setup "
+            f"slack at the slow corner and hold slack at the fast corner, each with the launch latency at the "
+            f"SRAM's clock pin, the capture latency at the register and the common-path credit (CRPR).",
+            "20 20 7 7 7 6 7 7 7 6",
+            ["SRAM", "Endpoint", "Setup", "Launch", "Capture", "CRPR", "Hold", "Launch", "Capture", "CRPR"], rows)
+
+    # ---------------------------------------------------------------------
     # Agreement with the sign-off
     # ---------------------------------------------------------------------
 
@@ -619,7 +721,7 @@ class Record:
                      f"{difference * 1000:.1f} ps apart (allowed {self.args.tolerance * 1000:.1f} ps)")
         largest = max(apart)
 
-        self.text += heading("4 Agreement with the sign-off")
+        self.text += heading("6 Agreement with the sign-off")
         self.text += table(
             f"The following table gives the worst late and early slack of each session in ns, as this timer gives "
             f"it and on the sign-off's basis, against the figures of the sign-off run ({literal(self.args.run)}), "

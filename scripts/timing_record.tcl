@@ -225,14 +225,15 @@ proc worst_slew {pin} {
 }
 
 # Sinks, buffers and levels from the clock port, then the timer's skew
+# Each sink is logged with the clock gate ahead of it, or - on a free branch
 proc clock_tree {clock} {
     set name [get_full_name $clock]
-    set frontier [lmap source [get_property $clock sources] { list $source 0 }]
+    set frontier [lmap source [get_property $clock sources] { list $source 0 - }]
     set seen {}
     while {[llength $frontier]} {
         set next {}
         foreach item $frontier {
-            lassign $item driver level
+            lassign $item driver level gate
             foreach load [load_pins $driver] {
                 set instance [get_property $load instance]
                 if {[dict exists $seen $load]} continue
@@ -241,12 +242,14 @@ proc clock_tree {clock} {
                     set kind [expr {[get_property $instance is_buffer] ? "buffer" : "inverter"}]
                     emit tree_cell $name $kind [get_full_name $instance] [get_property $instance ref_name] \
                         [expr {$level + 1}] [worst_slew $load]
-                    foreach output [output_pins $instance] { lappend next [list $output [expr {$level + 1}]] }
+                    foreach output [output_pins $instance] { lappend next [list $output [expr {$level + 1}] $gate] }
                     continue
                 }
                 if {[get_property $instance is_clock_gate]} {
                     set kind gate
-                    foreach output [output_pins $instance] { lappend next [list $output [expr {$level + 1}]] }
+                    foreach output [output_pins $instance] {
+                        lappend next [list $output [expr {$level + 1}] [get_full_name $instance]]
+                    }
                 } elseif {[get_property $instance is_memory] || [get_property $instance is_macro]} {
                     set kind macro
                 } elseif {[get_property $instance is_sequential]} {
@@ -254,7 +257,7 @@ proc clock_tree {clock} {
                 } else {
                     set kind other
                 }
-                emit sink $name $kind [get_full_name $load] $level {*}[sink_arrival $name $load] [worst_slew $load]
+                emit sink $name $kind [get_full_name $load] $level {*}[sink_arrival $name $load] [worst_slew $load] $gate
             }
         }
         set frontier $next
@@ -271,6 +274,56 @@ proc clock_tree {clock} {
 }
 
 foreach clock [all_clocks] { clock_tree $clock }
+
+# ---------------------------------------------------------------------------
+# Clock gates and SRAM read paths
+# ---------------------------------------------------------------------------
+
+# Pins by their name on the cell, which escaping of the instance name leaves
+# alone
+proc pins_named {instance pattern} {
+    set found {}
+    foreach pin [get_pins -of_objects $instance] {
+        if {[string match */$pattern [get_full_name $pin]]} { lappend found $pin }
+    }
+    return $found
+}
+
+# The enable's setup and hold check at each gate; a gate whose enable is
+# constant in the mode has none
+foreach instance [get_cells -hierarchical *] {
+    if {![get_property $instance is_clock_gate]} continue
+    set gate [get_full_name $instance]
+    set enable [pins_named $instance GATE]
+    if {[llength $enable] != 1} { error "clock gate $gate has no single GATE pin" }
+    foreach side {max min} {
+        set ends [find_timing_paths -to $enable -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends] == 0} {
+            with_output_to_variable text { report_constant $enable }
+            if {![regexp {^\s*\S+\s+([01X])} $text -> value]} { error "cannot read the logic value of $gate/GATE from: $text" }
+            emit gate_check $gate $side - $value
+        } else {
+            set end [lindex $ends 0]
+            emit gate_check $gate $side [get_property $end slack] [$end check_role]
+        }
+    }
+}
+
+# The worst read path of each SRAM, launch and capture latency included
+set memory 0
+foreach instance [get_cells -hierarchical *] {
+    if {![get_property $instance is_memory]} continue
+    set outputs [output_pins $instance]
+    if {[llength $outputs] == 0} { error "SRAM [get_full_name $instance] has no output pin" }
+    foreach side {max min} {
+        if {![paths sram_${memory}_$side -from $outputs -path_delay $side -group_path_count 1 -endpoint_path_count 1]} {
+            error "SRAM [get_full_name $instance] launches no $side path in mode $::env(MODE)"
+        }
+    }
+    emit sram $memory [get_full_name $instance]
+    incr memory
+}
+if {$memory == 0} { error "the layout has no SRAM" }
 
 emit end
 close $record
