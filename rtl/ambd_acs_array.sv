@@ -7,6 +7,7 @@ module ambd_acs_array #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clear,
   input  logic         run,
   input  logic         commit,
@@ -24,6 +25,8 @@ module ambd_acs_array #(
   logic [63:0][9:0] metric;
   logic [63:0][9:0] next_metric;
   logic [63:0]      next_decision;
+  logic             metric_enable;
+  logic             metric_clk;
 
   assign branch = branch_metric;
 
@@ -139,12 +142,22 @@ module ambd_acs_array #(
   // Path metrics
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // held from the last step to the next clear, while best-4 reads them
+  assign metric_enable = clear || (run && commit);
+
+  ambd_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (metric_enable),
+    .test_enable (scan_en),
+    .gated_clk   (metric_clk)
+  );
+
+  always_ff @(posedge metric_clk or negedge rst_n) begin
     if (!rst_n) begin
       metric <= '0;
     end else if (clear) begin
       metric <= '0;
-    end else if (run && commit) begin
+    end else begin
       metric <= next_metric;
     end
   end
@@ -180,5 +193,14 @@ module ambd_acs_array #(
   // check passes over.
   metric_bound : assert property (@(posedge clk) ((run && commit) !== 1'b1) || (metric_spread(metric) <= METRIC_BOUND))
     else $error("path metric spread above %0d", METRIC_BOUND);
+
+  // ---------------------------------------------------------------------------
+  // Clock gate checks
+  // ---------------------------------------------------------------------------
+
+  metric_open : assert property (@(posedge clk) disable iff (!rst_n)
+    (clear || (run && commit)) |-> metric_enable);
+  metric_closed : assert property (@(posedge clk) disable iff (!rst_n)
+    (!clear && !run) |-> !metric_enable);
 
 endmodule

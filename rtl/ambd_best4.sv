@@ -5,6 +5,7 @@
 module ambd_best4 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [639:0] path_metric,
   output logic         done,
@@ -43,6 +44,14 @@ module ambd_best4 (
   logic             merged_last;
   key_t [3:0]       best_next;
   key_t [3:0]       best_key;
+  logic             group_enable;
+  logic             sort_enable;
+  logic             merge_enable;
+  logic             best_enable;
+  logic             group_clk;
+  logic             sort_clk;
+  logic             merge_clk;
+  logic             best_clk;
 
   assign metric = path_metric;
 
@@ -117,14 +126,24 @@ module ambd_best4 (
   // Scan, eight metrics a cycle
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign scan_valid   = start || scanning;
+  assign group_enable = scan_valid;
+
+  ambd_clock_gate u_gate_group (
+    .clk         (clk),
+    .enable      (group_enable),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
       scanning    <= 1'b0;
       group_index <= '0;
     end else if (start) begin
       scanning    <= 1'b1;
       group_index <= 3'd1;
-    end else if (scanning) begin
+    end else begin
       group_index <= group_index + 3'd1;
       if (group_index == 3'(GROUPS - 1)) begin
         scanning <= 1'b0;
@@ -132,7 +151,6 @@ module ambd_best4 (
     end
   end
 
-  assign scan_valid = start || scanning;
   assign scan_group = start ? 3'd0 : group_index;
 
   always_comb begin
@@ -148,7 +166,6 @@ module ambd_best4 (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_key   <= '0;
       group_valid <= 1'b0;
       group_first <= 1'b0;
       group_last  <= 1'b0;
@@ -156,9 +173,14 @@ module ambd_best4 (
       group_valid <= scan_valid;
       group_first <= scan_first;
       group_last  <= scan_last;
-      if (scan_valid) begin
-        group_key <= scan_key;
-      end
+    end
+  end
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_key <= '0;
+    end else begin
+      group_key <= scan_key;
     end
   end
 
@@ -171,7 +193,6 @@ module ambd_best4 (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sorted_key   <= '0;
       sorted_valid <= 1'b0;
       sorted_first <= 1'b0;
       sorted_last  <= 1'b0;
@@ -179,9 +200,23 @@ module ambd_best4 (
       sorted_valid <= group_valid;
       sorted_first <= group_valid && group_first;
       sorted_last  <= group_valid && group_last;
-      if (group_valid) begin
-        sorted_key <= sorted_next;
-      end
+    end
+  end
+
+  assign sort_enable = group_valid;
+
+  ambd_clock_gate u_gate_sort (
+    .clk         (clk),
+    .enable      (sort_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sort_clk)
+  );
+
+  always_ff @(posedge sort_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sorted_key <= '0;
+    end else begin
+      sorted_key <= sorted_next;
     end
   end
 
@@ -189,7 +224,6 @@ module ambd_best4 (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      merged_key   <= '0;
       merged_valid <= 1'b0;
       merged_first <= 1'b0;
       merged_last  <= 1'b0;
@@ -197,9 +231,23 @@ module ambd_best4 (
       merged_valid <= sorted_valid;
       merged_first <= sorted_valid && sorted_first;
       merged_last  <= sorted_valid && sorted_last;
-      if (sorted_valid) begin
-        merged_key <= merged_next;
-      end
+    end
+  end
+
+  assign merge_enable = sorted_valid;
+
+  ambd_clock_gate u_gate_merge (
+    .clk         (clk),
+    .enable      (merge_enable),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merged_key <= '0;
+    end else begin
+      merged_key <= merged_next;
     end
   end
 
@@ -211,18 +259,55 @@ module ambd_best4 (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      best_key <= '0;
-      done     <= 1'b0;
+      done <= 1'b0;
     end else begin
       done <= merged_valid && merged_last;
-      if (merged_valid) begin
-        best_key <= best_next;
-      end
+    end
+  end
+
+  assign best_enable = merged_valid;
+
+  ambd_clock_gate u_gate_best (
+    .clk         (clk),
+    .enable      (best_enable),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_key <= '0;
+    end else begin
+      best_key <= best_next;
     end
   end
 
   for (genvar rank = 0; rank < 4; rank++) begin : g_rank
     assign best_state[6 * rank +: 6] = best_key[rank][5:0];
   end
+
+  // ---------------------------------------------------------------------------
+  // Clock gate checks
+  // ---------------------------------------------------------------------------
+
+  group_open : assert property (@(posedge clk) disable iff (!rst_n)
+    (start || scanning) |-> group_enable);
+  group_closed : assert property (@(posedge clk) disable iff (!rst_n)
+    (!start && !scanning) |-> !group_enable);
+
+  sort_open : assert property (@(posedge clk) disable iff (!rst_n)
+    group_valid |-> sort_enable);
+  sort_closed : assert property (@(posedge clk) disable iff (!rst_n)
+    !group_valid |-> !sort_enable);
+
+  merge_open : assert property (@(posedge clk) disable iff (!rst_n)
+    sorted_valid |-> merge_enable);
+  merge_closed : assert property (@(posedge clk) disable iff (!rst_n)
+    !sorted_valid |-> !merge_enable);
+
+  best_open : assert property (@(posedge clk) disable iff (!rst_n)
+    merged_valid |-> best_enable);
+  best_closed : assert property (@(posedge clk) disable iff (!rst_n)
+    !merged_valid |-> !best_enable);
 
 endmodule

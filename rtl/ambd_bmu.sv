@@ -7,6 +7,7 @@ module ambd_bmu
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         read_request,
   input  logic         read_bank,
   input  logic [5:0]   read_unit,
@@ -40,6 +41,14 @@ module ambd_bmu
   logic [7:0][6:0]           metric;
   logic [7:0][6:0]           metric_next;
   logic [3:0][1:0]           unused_lane_bits;
+  logic                      read_enable;
+  logic [1:0]                prefetch_enable;
+  logic                      row_enable;
+  logic                      step_enable;
+  logic                      read_clk;
+  logic [1:0]                prefetch_clk;
+  logic                      row_clk;
+  logic                      step_clk;
 
   // ---------------------------------------------------------------------------
   // Bank reads
@@ -47,17 +56,30 @@ module ambd_bmu
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sbuf_rd_en    <= 1'b0;
+      sbuf_rd_en <= 1'b0;
+    end else begin
+      sbuf_rd_en <= read_request;
+    end
+  end
+
+  assign read_enable = read_request;
+
+  ambd_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sbuf_rd_bank  <= 1'b0;
       sbuf_rd_addr  <= '0;
       read_second_q <= 1'b0;
     end else begin
-      sbuf_rd_en <= read_request;
-      if (read_request) begin
-        sbuf_rd_bank  <= read_bank;
-        sbuf_rd_addr  <= {read_unit, read_row};
-        read_second_q <= read_second;
-      end
+      sbuf_rd_bank  <= read_bank;
+      sbuf_rd_addr  <= {read_unit, read_row};
+      read_second_q <= read_second;
     end
   end
 
@@ -81,20 +103,32 @@ module ambd_bmu
   end
 
   // entry 0 holds unit k, entry 1 unit k+1 of a size-2 candidate
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      prefetch <= '0;
-    end else if (arriving) begin
-      for (int entry = 0; entry < 2; entry++) begin
-        if (arriving_second == 1'(entry)) begin
-          for (int lane = 0; lane < 4; lane++) begin
-            for (int field = 0; field < 5; field++) begin
-              prefetch[entry][lane][field] <= sbuf_rd_data[32 * lane + 6 * field +: 6];
-            end
+  assign prefetch_enable[0] = arriving && !arriving_second;
+  assign prefetch_enable[1] = arriving && arriving_second;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_prefetch
+    logic [3:0][4:0][5:0] held;
+
+    ambd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (prefetch_enable[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (prefetch_clk[entry])
+    );
+
+    always_ff @(posedge prefetch_clk[entry] or negedge rst_n) begin
+      if (!rst_n) begin
+        held <= '0;
+      end else begin
+        for (int lane = 0; lane < 4; lane++) begin
+          for (int field = 0; field < 5; field++) begin
+            held[lane][field] <= sbuf_rd_data[32 * lane + 6 * field +: 6];
           end
         end
       end
     end
+
+    assign prefetch[entry] = held;
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_unused
@@ -129,10 +163,19 @@ module ambd_bmu
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign row_enable = advance && row_load;
+
+  ambd_clock_gate u_gate_row (
+    .clk         (clk),
+    .enable      (row_enable),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
     if (!rst_n) begin
       row <= '0;
-    end else if (advance && row_load) begin
+    end else begin
       row <= row_next;
     end
   end
@@ -141,16 +184,24 @@ module ambd_bmu
   // LLR select
   // ---------------------------------------------------------------------------
 
+  // select, sign and metric stages stop between candidates
+  assign step_enable = advance;
+
+  ambd_clock_gate u_gate_step (
+    .clk         (clk),
+    .enable      (step_enable),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
   // step in the select stage; a pass starts with the load of its first row
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       select_step <= '0;
-    end else if (advance) begin
-      if (row_load && pass_start) begin
-        select_step <= '0;
-      end else begin
-        select_step <= select_step + 6'd1;
-      end
+    end else if (row_load && pass_start) begin
+      select_step <= '0;
+    end else begin
+      select_step <= select_step + 6'd1;
     end
   end
 
@@ -170,10 +221,10 @@ module ambd_bmu
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       llr <= '0;
-    end else if (advance) begin
+    end else begin
       llr <= selected;
     end
   end
@@ -193,11 +244,11 @@ module ambd_bmu
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       sign      <= '0;
       magnitude <= '0;
-    end else if (advance) begin
+    end else begin
       for (int output_index = 0; output_index < 3; output_index++) begin
         sign[output_index] <= llr[output_index][5];
       end
@@ -221,14 +272,40 @@ module ambd_bmu
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       metric <= '0;
-    end else if (advance) begin
+    end else begin
       metric <= metric_next;
     end
   end
 
   assign branch_metric = metric;
+
+  // ---------------------------------------------------------------------------
+  // Clock gate checks
+  // ---------------------------------------------------------------------------
+
+  read_open : assert property (@(posedge clk) disable iff (!rst_n)
+    read_request |-> read_enable);
+  read_closed : assert property (@(posedge clk) disable iff (!rst_n)
+    !read_request |-> !read_enable);
+
+  prefetch_open : assert property (@(posedge clk) disable iff (!rst_n)
+    arriving |-> prefetch_enable[arriving_second]);
+  prefetch_closed : assert property (@(posedge clk) disable iff (!rst_n)
+    !arriving |-> prefetch_enable == 2'b00);
+  prefetch_other_closed : assert property (@(posedge clk) disable iff (!rst_n)
+    arriving |-> !prefetch_enable[!arriving_second]);
+
+  row_open : assert property (@(posedge clk) disable iff (!rst_n)
+    (advance && row_load) |-> row_enable);
+  row_closed : assert property (@(posedge clk) disable iff (!rst_n)
+    (!advance || !row_load) |-> !row_enable);
+
+  step_open : assert property (@(posedge clk) disable iff (!rst_n)
+    advance |-> step_enable);
+  step_closed : assert property (@(posedge clk) disable iff (!rst_n)
+    !advance |-> !step_enable);
 
 endmodule

@@ -5,6 +5,7 @@
 module ambd_crc (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [223:0] path,
   input  logic [3:0]   tail_match,
@@ -30,6 +31,12 @@ module ambd_crc (
   logic [2:0]        entry;
   logic              any_match;
   logic [39:0]       payload;
+  logic              check_enable;
+  logic              match_enable;
+  logic              result_enable;
+  logic              check_clk;
+  logic              match_clk;
+  logic              result_clk;
 
   assign bits = path;
 
@@ -62,15 +69,28 @@ module ambd_crc (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      syndrome <= '0;
-      passing  <= '0;
-      checked  <= 1'b0;
+      checked <= 1'b0;
     end else begin
       checked <= start;
-      if (start) begin
-        syndrome <= syndrome_next;
-        passing  <= tail_match;
-      end
+    end
+  end
+
+  assign check_enable = start;
+
+  ambd_clock_gate u_gate_check (
+    .clk         (clk),
+    .enable      (check_enable),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      syndrome <= '0;
+      passing  <= '0;
+    end else begin
+      syndrome <= syndrome_next;
+      passing  <= tail_match;
     end
   end
 
@@ -88,13 +108,26 @@ module ambd_crc (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      match   <= '0;
       matched <= 1'b0;
     end else begin
       matched <= checked;
-      if (checked) begin
-        match <= match_next;
-      end
+    end
+  end
+
+  assign match_enable = checked;
+
+  ambd_clock_gate u_gate_match (
+    .clk         (clk),
+    .enable      (match_enable),
+    .test_enable (scan_en),
+    .gated_clk   (match_clk)
+  );
+
+  always_ff @(posedge match_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match <= '0;
+    end else begin
+      match <= match_next;
     end
   end
 
@@ -129,16 +162,48 @@ module ambd_crc (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_valid  <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= matched;
+    end
+  end
+
+  assign result_enable = matched;
+
+  ambd_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       result_hit    <= 1'b0;
       result_record <= '0;
     end else begin
-      result_valid <= matched;
-      if (matched) begin
-        result_hit    <= any_match;
-        result_record <= {2'b01, record_seq, record_unit, record_size2, entry, rank, 2'b00, payload};
-      end
+      result_hit    <= any_match;
+      result_record <= {2'b01, record_seq, record_unit, record_size2, entry, rank, 2'b00, payload};
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Clock gate checks
+  // ---------------------------------------------------------------------------
+
+  check_open : assert property (@(posedge clk) disable iff (!rst_n)
+    start |-> check_enable);
+  check_closed : assert property (@(posedge clk) disable iff (!rst_n)
+    !start |-> !check_enable);
+
+  match_open : assert property (@(posedge clk) disable iff (!rst_n)
+    checked |-> match_enable);
+  match_closed : assert property (@(posedge clk) disable iff (!rst_n)
+    !checked |-> !match_enable);
+
+  result_open : assert property (@(posedge clk) disable iff (!rst_n)
+    matched |-> result_enable);
+  result_closed : assert property (@(posedge clk) disable iff (!rst_n)
+    !matched |-> !result_enable);
 
 endmodule

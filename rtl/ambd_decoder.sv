@@ -63,10 +63,6 @@ module ambd_decoder (
   logic         result_valid;
   logic         result_hit;
   logic [63:0]  result_record;
-  logic         unused_scan_en;
-
-  // no clock gates in the pipeline
-  assign unused_scan_en = scan_en;
 
   // ---------------------------------------------------------------------------
   // Scheduler
@@ -75,6 +71,7 @@ module ambd_decoder (
   ambd_sched u_sched (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .bank_full      (bank_full),
     .bank_units     (bank_units),
     .bank_seq       (bank_seq),
@@ -116,6 +113,7 @@ module ambd_decoder (
   ambd_bmu u_bmu (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read_request  (read_request),
     .read_bank     (read_bank),
     .read_unit     (read_unit),
@@ -139,6 +137,7 @@ module ambd_decoder (
   ambd_acs_array u_acs (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .clear         (acs_clear),
     .run           (acs_run),
     .commit        (acs_commit),
@@ -155,6 +154,7 @@ module ambd_decoder (
   ambd_survivor u_survivor (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .write_enable   (survivor_write),
     .write_data     (decision),
     .read_enable    (survivor_read),
@@ -177,6 +177,7 @@ module ambd_decoder (
   ambd_best4 u_best4 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (best_start),
     .path_metric (path_metric),
     .done        (best_done),
@@ -186,6 +187,7 @@ module ambd_decoder (
   ambd_traceback u_traceback (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (best_done),
     .best_state   (best_state),
     .read_enable  (survivor_read),
@@ -203,6 +205,7 @@ module ambd_decoder (
   ambd_crc u_crc (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .start         (traceback_done),
     .path          (path),
     .tail_match    (tail_match),

@@ -5,6 +5,7 @@
 module ambd_sched (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [1:0]   bank_full,
   input  logic [13:0]  bank_units,
   input  logic [15:0]  bank_seq,
@@ -96,6 +97,14 @@ module ambd_sched (
   logic [6:0] candidates;
   logic [63:0] end_record;
   logic [63:0] empty_record;
+  logic        launch_enable;
+  logic        slot_enable;
+  logic        snapshot_enable;
+  logic        record_enable;
+  logic        launch_clk;
+  logic        slot_clk;
+  logic        snapshot_clk;
+  logic        record_clk;
 
   // ---------------------------------------------------------------------------
   // Launch
@@ -139,17 +148,25 @@ module ambd_sched (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign launch_enable = launch;
+
+  ambd_clock_gate u_gate_launch (
+    .clk         (clk),
+    .enable      (launch_enable),
+    .test_enable (scan_en),
+    .gated_clk   (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_active     <= 1'b0;
-      walk_bank       <= 1'b0;
       walk_unit       <= '0;
       walk_size2      <= 1'b0;
       candidate_bank  <= 1'b0;
       candidate_unit  <= '0;
       candidate_size2 <= 1'b0;
       candidate_last  <= 1'b0;
-    end else if (launch) begin
+    end else begin
       walk_active     <= !launch_last;
       walk_unit       <= next_unit;
       walk_size2      <= next_size2;
@@ -157,10 +174,13 @@ module ambd_sched (
       candidate_unit  <= launch_unit;
       candidate_size2 <= launch_size2;
       candidate_last  <= launch_last;
-      if (launch_last) begin
-        walk_bank <= !walk_bank;
-      end
-    end else if (empty_post) begin
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_bank <= 1'b0;
+    end else if ((launch && launch_last) || empty_post) begin
       walk_bank <= !walk_bank;
     end
   end
@@ -173,7 +193,17 @@ module ambd_sched (
   assign tick      = double_step ? half : 1'b1;
   assign phase_end = front_active && tick;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // stopped while the scheduler waits for a bank or for FIFO room
+  assign slot_enable = launch || front_active;
+
+  ambd_clock_gate u_gate_slot (
+    .clk         (clk),
+    .enable      (slot_enable),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       front_active <= 1'b0;
       half         <= 1'b0;
@@ -186,7 +216,7 @@ module ambd_sched (
       count        <= '0;
       position     <= '0;
       row_index    <= '0;
-    end else if (front_active) begin
+    end else begin
       half <= double_step && !half;
       if (tick) begin
         count <= count + 7'd1;
@@ -242,7 +272,16 @@ module ambd_sched (
 
   // The IDs and subframe fields are copied after the last read, because the
   // back end still needs them once the bank has gone back to ingest.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign snapshot_enable = snapshot;
+
+  ambd_clock_gate u_gate_snapshot (
+    .clk         (clk),
+    .enable      (snapshot_enable),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
       id_value     <= '0;
       id_enable    <= '0;
@@ -251,7 +290,7 @@ module ambd_sched (
       record_size2 <= 1'b0;
       tag_last     <= 1'b0;
       tag_units    <= '0;
-    end else if (snapshot) begin
+    end else begin
       id_value     <= bank_id_value[128 * candidate_bank +: 128];
       id_enable    <= bank_id_enable[8 * candidate_bank +: 8];
       record_seq   <= bank_seq[8 * candidate_bank +: 8];
@@ -288,24 +327,37 @@ module ambd_sched (
   assign end_record   = {2'b10, record_seq, tag_units, candidates, hits, 32'h0};
   assign empty_record = {2'b10, bank_seq[8 * walk_bank +: 8], 7'd0, 7'd0, 8'd0, 32'h0};
 
+  assign record_enable = hit_write || end_due || empty_post;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_wr_en   <= 1'b0;
+      fifo_wr_en <= 1'b0;
+      end_due    <= 1'b0;
+    end else begin
+      fifo_wr_en <= record_enable;
+      end_due    <= result_valid && tag_last;
+    end
+  end
+
+  ambd_clock_gate u_gate_record (
+    .clk         (clk),
+    .enable      (record_enable),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
       fifo_wr_data <= '0;
       hits         <= '0;
-      end_due      <= 1'b0;
+    end else if (hit_write) begin
+      fifo_wr_data <= result_record;
+      hits         <= hits + 8'd1;
+    end else if (end_due) begin
+      fifo_wr_data <= end_record;
+      hits         <= '0;
     end else begin
-      fifo_wr_en <= hit_write || end_due || empty_post;
-      if (hit_write) begin
-        fifo_wr_data <= result_record;
-        hits         <= hits + 8'd1;
-      end else if (end_due) begin
-        fifo_wr_data <= end_record;
-        hits         <= '0;
-      end else if (empty_post) begin
-        fifo_wr_data <= empty_record;
-      end
-      end_due <= result_valid && tag_last;
+      fifo_wr_data <= empty_record;
     end
   end
 
@@ -332,5 +384,29 @@ module ambd_sched (
       pending <= pending + reserve - settle;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Clock gate checks
+  // ---------------------------------------------------------------------------
+
+  launch_open : assert property (@(posedge clk) disable iff (!rst_n)
+    launch |-> launch_enable);
+  launch_closed : assert property (@(posedge clk) disable iff (!rst_n)
+    !launch |-> !launch_enable);
+
+  slot_open : assert property (@(posedge clk) disable iff (!rst_n)
+    (launch || front_active) |-> slot_enable);
+  slot_closed : assert property (@(posedge clk) disable iff (!rst_n)
+    (!launch && !front_active) |-> !slot_enable);
+
+  snapshot_open : assert property (@(posedge clk) disable iff (!rst_n)
+    (front_active && tick && count == RELEASE_COUNT) |-> snapshot_enable);
+  snapshot_closed : assert property (@(posedge clk) disable iff (!rst_n)
+    (!front_active || count != RELEASE_COUNT) |-> !snapshot_enable);
+
+  record_open : assert property (@(posedge clk) disable iff (!rst_n)
+    (hit_write || end_due || empty_post) |-> record_enable);
+  record_closed : assert property (@(posedge clk) disable iff (!rst_n)
+    (!hit_write && !end_due && !empty_post) |-> !record_enable);
 
 endmodule

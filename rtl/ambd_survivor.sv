@@ -5,6 +5,7 @@
 module ambd_survivor (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         write_enable,
   input  logic [63:0]  write_data,
   input  logic         read_enable,
@@ -34,26 +35,37 @@ module ambd_survivor (
   logic [1:0][63:0] captured;
   logic             shown;
   logic [1:0][63:0] dout;
+  logic             write_gate_enable;
+  logic [1:0]       capture_enable;
+  logic             write_clk;
+  logic [1:0]       capture_clk;
 
   // ---------------------------------------------------------------------------
   // Ping-pong
   // ---------------------------------------------------------------------------
 
+  assign write_gate_enable = write_enable;
+
+  ambd_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (write_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   // A candidate writes 56 words into one memory. The traceback reads the
   // memory written last while the next candidate fills the other one.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_address <= '0;
       write_memory  <= 1'b0;
       read_memory   <= 1'b0;
-    end else if (write_enable) begin
-      if (write_address == LAST_WORD) begin
-        write_address <= '0;
-        write_memory  <= !write_memory;
-        read_memory   <= write_memory;
-      end else begin
-        write_address <= write_address + 6'd1;
-      end
+    end else if (write_address == LAST_WORD) begin
+      write_address <= '0;
+      write_memory  <= !write_memory;
+      read_memory   <= write_memory;
+    end else begin
+      write_address <= write_address + 6'd1;
     end
   end
 
@@ -67,7 +79,6 @@ module ambd_survivor (
       memory_write   <= '0;
       memory_read    <= '0;
       memory_address <= '0;
-      memory_data    <= '0;
     end else begin
       for (int m = 0; m < 2; m++) begin
         memory_write[m]  <= write_enable && write_memory == 1'(m);
@@ -79,9 +90,14 @@ module ambd_survivor (
           memory_address[m] <= {2'b00, read_address};
         end
       end
-      if (write_enable) begin
-        memory_data <= write_data;
-      end
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_data <= '0;
+    end else begin
+      memory_data <= write_data;
     end
   end
 
@@ -131,23 +147,60 @@ module ambd_survivor (
   // Read capture
   // ---------------------------------------------------------------------------
 
-  // each memory's output is registered at its own pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture  <= '0;
-      captured <= '0;
-      shown    <= 1'b0;
+      capture <= '0;
+      shown   <= 1'b0;
     end else begin
       capture <= memory_read;
       for (int m = 0; m < 2; m++) begin
         if (capture[m]) begin
-          captured[m] <= dout[m];
-          shown       <= 1'(m);
+          shown <= 1'(m);
         end
       end
     end
   end
 
+  // Each memory's output is registered at its own pins, and its gate is
+  // placed beside the macro on the macro's clock branch. Without the gate a
+  // hold multiplexer would sit on the macro's read path.
+  assign capture_enable = capture;
+
+  for (genvar m = 0; m < 2; m++) begin : g_capture
+    logic [63:0] word;
+
+    ambd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture_enable[m]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk[m])
+    );
+
+    always_ff @(posedge capture_clk[m] or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= dout[m];
+      end
+    end
+
+    assign captured[m] = word;
+  end
+
   assign read_data = captured[shown];
+
+  // ---------------------------------------------------------------------------
+  // Clock gate checks
+  // ---------------------------------------------------------------------------
+
+  write_open : assert property (@(posedge clk) disable iff (!rst_n)
+    write_enable |-> write_gate_enable);
+  write_closed : assert property (@(posedge clk) disable iff (!rst_n)
+    !write_enable |-> !write_gate_enable);
+
+  capture_open : assert property (@(posedge clk) disable iff (!rst_n)
+    (capture & ~capture_enable) == 2'b00);
+  capture_closed : assert property (@(posedge clk) disable iff (!rst_n)
+    (~capture & capture_enable) == 2'b00);
 
 endmodule
