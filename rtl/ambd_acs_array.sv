@@ -202,5 +202,7 @@ module ambd_acs_array #(
     (clear || (run && commit)) |-> metric_enable);
   metric_closed : assert property (@(posedge clk) disable iff (!rst_n)
     (!clear && !run) |-> !metric_enable);
+  metric_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !metric_enable |=> $stable(metric));
 
 endmodule

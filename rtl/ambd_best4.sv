@@ -294,20 +294,28 @@ module ambd_best4 (
     (start || scanning) |-> group_enable);
   group_closed : assert property (@(posedge clk) disable iff (!rst_n)
     (!start && !scanning) |-> !group_enable);
+  group_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !group_enable |=> $stable({scanning, group_index, group_key}));
 
   sort_open : assert property (@(posedge clk) disable iff (!rst_n)
     group_valid |-> sort_enable);
   sort_closed : assert property (@(posedge clk) disable iff (!rst_n)
     !group_valid |-> !sort_enable);
+  sort_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !sort_enable |=> $stable(sorted_key));
 
   merge_open : assert property (@(posedge clk) disable iff (!rst_n)
     sorted_valid |-> merge_enable);
   merge_closed : assert property (@(posedge clk) disable iff (!rst_n)
     !sorted_valid |-> !merge_enable);
+  merge_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !merge_enable |=> $stable(merged_key));
 
   best_open : assert property (@(posedge clk) disable iff (!rst_n)
     merged_valid |-> best_enable);
   best_closed : assert property (@(posedge clk) disable iff (!rst_n)
     !merged_valid |-> !best_enable);
+  best_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !best_enable |=> $stable(best_key));
 
 endmodule

@@ -290,6 +290,8 @@ module ambd_bmu
     read_request |-> read_enable);
   read_closed : assert property (@(posedge clk) disable iff (!rst_n)
     !read_request |-> !read_enable);
+  read_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !read_enable |=> $stable({sbuf_rd_bank, sbuf_rd_addr, read_second_q}));
 
   prefetch_open : assert property (@(posedge clk) disable iff (!rst_n)
     arriving |-> prefetch_enable[arriving_second]);
@@ -297,15 +299,23 @@ module ambd_bmu
     !arriving |-> prefetch_enable == 2'b00);
   prefetch_other_closed : assert property (@(posedge clk) disable iff (!rst_n)
     arriving |-> !prefetch_enable[!arriving_second]);
+  prefetch_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !prefetch_enable[0] |=> $stable(prefetch[0]));
+  prefetch_second_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !prefetch_enable[1] |=> $stable(prefetch[1]));
 
   row_open : assert property (@(posedge clk) disable iff (!rst_n)
     (advance && row_load) |-> row_enable);
   row_closed : assert property (@(posedge clk) disable iff (!rst_n)
     (!advance || !row_load) |-> !row_enable);
+  row_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !row_enable |=> $stable(row));
 
   step_open : assert property (@(posedge clk) disable iff (!rst_n)
     advance |-> step_enable);
   step_closed : assert property (@(posedge clk) disable iff (!rst_n)
     !advance |-> !step_enable);
+  step_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !step_enable |=> $stable({select_step, llr, sign, magnitude, metric}));
 
 endmodule

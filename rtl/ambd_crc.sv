@@ -195,15 +195,21 @@ module ambd_crc (
     start |-> check_enable);
   check_closed : assert property (@(posedge clk) disable iff (!rst_n)
     !start |-> !check_enable);
+  check_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !check_enable |=> $stable({syndrome, passing}));
 
   match_open : assert property (@(posedge clk) disable iff (!rst_n)
     checked |-> match_enable);
   match_closed : assert property (@(posedge clk) disable iff (!rst_n)
     !checked |-> !match_enable);
+  match_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !match_enable |=> $stable(match));
 
   result_open : assert property (@(posedge clk) disable iff (!rst_n)
     matched |-> result_enable);
   result_closed : assert property (@(posedge clk) disable iff (!rst_n)
     !matched |-> !result_enable);
+  result_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !result_enable |=> $stable({result_hit, result_record}));
 
 endmodule

@@ -393,20 +393,28 @@ module ambd_sched (
     launch |-> launch_enable);
   launch_closed : assert property (@(posedge clk) disable iff (!rst_n)
     !launch |-> !launch_enable);
+  launch_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !launch_enable |=> $stable({walk_active, walk_unit, walk_size2, candidate_bank, candidate_unit, candidate_size2, candidate_last}));
 
   slot_open : assert property (@(posedge clk) disable iff (!rst_n)
     (launch || front_active) |-> slot_enable);
   slot_closed : assert property (@(posedge clk) disable iff (!rst_n)
     (!launch && !front_active) |-> !slot_enable);
+  slot_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !slot_enable |=> $stable({front_active, half, count, position, row_index}));
 
   snapshot_open : assert property (@(posedge clk) disable iff (!rst_n)
     (front_active && tick && count == RELEASE_COUNT) |-> snapshot_enable);
   snapshot_closed : assert property (@(posedge clk) disable iff (!rst_n)
     (!front_active || count != RELEASE_COUNT) |-> !snapshot_enable);
+  snapshot_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !snapshot_enable |=> $stable({id_value, id_enable, record_seq, record_unit, record_size2, tag_last, tag_units}));
 
   record_open : assert property (@(posedge clk) disable iff (!rst_n)
     (hit_write || end_due || empty_post) |-> record_enable);
   record_closed : assert property (@(posedge clk) disable iff (!rst_n)
     (!hit_write && !end_due && !empty_post) |-> !record_enable);
+  record_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !record_enable |=> $stable({fifo_wr_data, hits}));
 
 endmodule

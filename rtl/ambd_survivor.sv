@@ -197,10 +197,16 @@ module ambd_survivor (
     write_enable |-> write_gate_enable);
   write_closed : assert property (@(posedge clk) disable iff (!rst_n)
     !write_enable |-> !write_gate_enable);
+  write_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !write_gate_enable |=> $stable({write_address, write_memory, read_memory, memory_data}));
 
   capture_open : assert property (@(posedge clk) disable iff (!rst_n)
     (capture & ~capture_enable) == 2'b00);
   capture_closed : assert property (@(posedge clk) disable iff (!rst_n)
     (~capture & capture_enable) == 2'b00);
+  capture_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !capture_enable[0] |=> $stable(captured[0]));
+  capture_second_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !capture_enable[1] |=> $stable(captured[1]));
 
 endmodule

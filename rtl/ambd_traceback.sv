@@ -171,20 +171,28 @@ module ambd_traceback (
     (start || reading) |-> read_gate_enable);
   read_closed : assert property (@(posedge clk) disable iff (!rst_n)
     (!start && !reading) |-> !read_gate_enable);
+  read_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !read_gate_enable |=> $stable({reading, address}));
 
   state_open : assert property (@(posedge clk) disable iff (!rst_n)
     (start || consume) |-> state_enable);
   state_closed : assert property (@(posedge clk) disable iff (!rst_n)
     (!start && !consume) |-> !state_enable);
+  state_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !state_enable |=> $stable(state));
 
   origin_open : assert property (@(posedge clk) disable iff (!rst_n)
     start |-> origin_enable);
   origin_closed : assert property (@(posedge clk) disable iff (!rst_n)
     !start |-> !origin_enable);
+  origin_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !origin_enable |=> $stable(origin));
 
   bits_open : assert property (@(posedge clk) disable iff (!rst_n)
     (consume && !start) |-> bits_enable);
   bits_closed : assert property (@(posedge clk) disable iff (!rst_n)
     (!consume || start) |-> !bits_enable);
+  bits_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !bits_enable |=> $stable(bits));
 
 endmodule
