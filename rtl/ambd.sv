@@ -68,6 +68,7 @@ module ambd (
 
   // core copy of the configuration
   logic         cfg_valid;
+  logic         cfg_load;
   logic [6:0]   cfg_region;
   logic [127:0] cfg_id_value;
   logic [7:0]   cfg_id_enable;
@@ -149,6 +150,7 @@ module ambd (
   ambd_ingest u_ingest (
     .clk            (clk_core),
     .rst_n          (rst_core_sync_n),
+    .scan_en        (scan_en),
     .sb_valid       (sb_valid),
     .sb_data        (sb_data),
     .sb_first       (sb_first),
@@ -158,6 +160,7 @@ module ambd (
     .cfg_region     (cfg_region),
     .cfg_id_value   (cfg_id_value),
     .cfg_id_enable  (cfg_id_enable),
+    .cfg_load       (cfg_load),
     .wr_en          (sbuf_wr_en),
     .wr_bank        (sbuf_wr_bank),
     .wr_addr        (sbuf_wr_addr),
@@ -175,6 +178,7 @@ module ambd (
   ambd_softbuf u_softbuf (
     .clk       (clk_core),
     .rst_n     (rst_core_sync_n),
+    .scan_en   (scan_en),
     .wr_en     (sbuf_wr_en),
     .wr_bank   (sbuf_wr_bank),
     .wr_addr   (sbuf_wr_addr),
@@ -232,6 +236,7 @@ module ambd (
   ambd_result_fifo u_fifo (
     .clk         (clk_core),
     .rst_n       (rst_core_sync_n),
+    .scan_en     (scan_en),
     .wr_en       (fifo_wr_en),
     .wr_data     (fifo_wr_data),
     .free        (fifo_free),
@@ -263,6 +268,7 @@ module ambd (
   ambd_regs u_regs (
     .clk        (clk_apb),
     .rst_n      (rst_apb_sync_n),
+    .scan_en    (scan_en),
     .psel       (apb_psel),
     .penable    (apb_penable),
     .pwrite     (apb_pwrite),
@@ -287,6 +293,7 @@ module ambd (
     .rst_core_n     (rst_core_sync_n),
     .clk_apb        (clk_apb),
     .rst_apb_n      (rst_apb_sync_n),
+    .scan_en        (scan_en),
     .apb_region     (reg_region),
     .apb_id_value   (reg_id_value),
     .apb_id_enable  (reg_id_enable),
@@ -297,6 +304,7 @@ module ambd (
     .apb_subframes  (reg_subframes),
     .apb_hits       (reg_hits),
     .core_cfg_valid (cfg_valid),
+    .core_cfg_load  (cfg_load),
     .core_region    (cfg_region),
     .core_id_value  (cfg_id_value),
     .core_id_enable (cfg_id_enable),
@@ -324,6 +332,7 @@ module ambd (
   ambd_mbist u_mbist (
     .clk              (clk_core),
     .rst_n            (rst_core_sync_n),
+    .scan_en          (scan_en),
     .mode             (mbist_mode),
     .start            (test_start),
     .done             (test_done),

@@ -7,6 +7,7 @@ module ambd_cdc (
   input  logic         rst_core_n,
   input  logic         clk_apb,
   input  logic         rst_apb_n,
+  input  logic         scan_en,
 
   // APB side
   input  logic [6:0]   apb_region,
@@ -21,6 +22,7 @@ module ambd_cdc (
 
   // core side
   output logic         core_cfg_valid,
+  output logic         core_cfg_load,
   output logic [6:0]   core_region,
   output logic [127:0] core_id_value,
   output logic [7:0]   core_id_enable,
@@ -115,10 +117,17 @@ module ambd_cdc (
 
   // Holding register without reset. It loads only when a request opens a
   // transfer, so a reset on either side leaves it whole.
-  always_ff @(posedge clk_apb) begin
-    if (cfg_load) begin
-      cfg_hold_apb <= {apb_id_enable, apb_id_value, apb_region};
-    end
+  logic cfg_hold_clk;
+
+  ambd_clock_gate u_hold_gate (
+    .clk         (clk_apb),
+    .enable      (cfg_load),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_hold_clk)
+  );
+
+  always_ff @(posedge cfg_hold_clk) begin
+    cfg_hold_apb <= {apb_id_enable, apb_id_value, apb_region};
   end
 
   // -------------------------------------------------------------------------
@@ -149,18 +158,32 @@ module ambd_cdc (
     end
   end
 
-  // the whole set is taken in one edge from the held data
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  // The whole set is taken in one edge from the held data. The gate is also
+  // open in reset, because a reset that is low from the start of a
+  // simulation gives the asynchronous clear no edge. The holding registers
+  // have no reset and their gates stay shut in it.
+  logic cfg_core_clk;
+
+  ambd_clock_gate u_config_gate (
+    .clk         (clk_core),
+    .enable      (cfg_capture | ~rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_core_clk)
+  );
+
+  always_ff @(posedge cfg_core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       core_cfg_valid <= 1'b0;
       core_region    <= '0;
       core_id_value  <= '0;
       core_id_enable <= '0;
-    end else if (cfg_capture) begin
+    end else begin
       core_cfg_valid <= 1'b1;
       {core_id_enable, core_id_value, core_region} <= cfg_hold_apb;
     end
   end
+
+  assign core_cfg_load = cfg_capture;
 
   // =========================================================================
   // Status counters, core to APB
@@ -209,10 +232,17 @@ module ambd_cdc (
   end
 
   // holding register without reset, as on the configuration side
-  always_ff @(posedge clk_core) begin
-    if (status_load) begin
-      status_hold_core <= {core_hits, core_subframes, core_dropped};
-    end
+  logic status_hold_clk;
+
+  ambd_clock_gate u_status_hold_gate (
+    .clk         (clk_core),
+    .enable      (status_load),
+    .test_enable (scan_en),
+    .gated_clk   (status_hold_clk)
+  );
+
+  always_ff @(posedge status_hold_clk) begin
+    status_hold_core <= {core_hits, core_subframes, core_dropped};
   end
 
   // -------------------------------------------------------------------------
@@ -226,15 +256,66 @@ module ambd_cdc (
   always_ff @(posedge clk_apb or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
       status_req_apb <= 1'b0;
-      apb_dropped    <= 16'd0;
-      apb_subframes  <= 16'd0;
-      apb_hits       <= 16'd0;
     end else if (status_capture) begin
       status_req_apb <= 1'b0;
-      {apb_hits, apb_subframes, apb_dropped} <= status_hold_core;
     end else if (!status_ack_apb) begin
       status_req_apb <= 1'b1;
     end
   end
+
+  logic status_apb_clk;
+
+  ambd_clock_gate u_status_gate (
+    .clk         (clk_apb),
+    .enable      (status_capture | ~rst_apb_n),
+    .test_enable (scan_en),
+    .gated_clk   (status_apb_clk)
+  );
+
+  always_ff @(posedge status_apb_clk or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      apb_dropped   <= 16'd0;
+      apb_subframes <= 16'd0;
+      apb_hits      <= 16'd0;
+    end else begin
+      {apb_hits, apb_subframes, apb_dropped} <= status_hold_core;
+    end
+  end
+
+  // =========================================================================
+  // Clock gate checks
+  // =========================================================================
+
+  // Each transfer register loads in exactly one cycle of a handshake, and
+  // its gate is open in that cycle alone.
+  hold_gate_open : assert property (@(posedge clk_apb) disable iff (!rst_apb_n)
+    cfg_req_apb && !cfg_ack_apb |-> u_hold_gate.enable);
+
+  hold_gate_idle : assert property (@(posedge clk_apb) disable iff (!rst_apb_n)
+    cfg_ack_apb || !cfg_req_apb |-> !u_hold_gate.enable);
+
+  config_gate_open : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    cfg_req_core && cfg_ack_core |-> u_config_gate.enable);
+
+  config_gate_idle : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    !cfg_req_core || !cfg_ack_core |-> !u_config_gate.enable);
+
+  config_gate_once : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    u_config_gate.enable |=> !u_config_gate.enable);
+
+  status_hold_gate_open : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    status_req_core && !status_ack_core |-> u_status_hold_gate.enable);
+
+  status_hold_gate_idle : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    status_ack_core || !status_req_core |-> !u_status_hold_gate.enable);
+
+  status_gate_open : assert property (@(posedge clk_apb) disable iff (!rst_apb_n)
+    status_req_apb && status_ack_apb |-> u_status_gate.enable);
+
+  status_gate_idle : assert property (@(posedge clk_apb) disable iff (!rst_apb_n)
+    !status_req_apb || !status_ack_apb |-> !u_status_gate.enable);
+
+  status_gate_once : assert property (@(posedge clk_apb) disable iff (!rst_apb_n)
+    u_status_gate.enable |=> !u_status_gate.enable);
 
 endmodule

@@ -7,6 +7,7 @@ module ambd_ingest
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // soft-bit port
   input  logic         sb_valid,
@@ -20,6 +21,7 @@ module ambd_ingest
   input  logic [6:0]   cfg_region,
   input  logic [127:0] cfg_id_value,
   input  logic [7:0]   cfg_id_enable,
+  input  logic         cfg_load,
 
   // bank writes, lane j in each packed field
   output logic         wr_en,
@@ -46,6 +48,14 @@ module ambd_ingest
     logic        last;
     logic [23:0] data;
   } beat_t;
+
+  // gated clocks
+  logic       busy_clk;
+  logic       held_clk;
+  logic       write_clk;
+  logic       open_clk;
+  logic [1:0] set_clk;
+  logic       snap_clk;
 
   // -------------------------------------------------------------------------
   // Port registers
@@ -100,7 +110,7 @@ module ambd_ingest
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge busy_clk or negedge rst_n) begin
     if (!rst_n) begin
       port_open <= 1'b0;
     end else begin
@@ -158,7 +168,7 @@ module ambd_ingest
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge busy_clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_head  <= '0;
       skid_tail  <= '0;
@@ -175,6 +185,7 @@ module ambd_ingest
   // -------------------------------------------------------------------------
 
   logic         opener_waiting;
+  logic         snap_stale;
   logic [6:0]   snap_region;
   logic [127:0] snap_id_value;
   logic [7:0]   snap_id_enable;
@@ -186,12 +197,23 @@ module ambd_ingest
   assign opener_waiting = ((skid_count_next != 2'd0) & skid_head_next.opener)
                         | ((skid_count_next == 2'd2) & skid_tail_next.opener);
 
+  // The core copy changes only at a transfer, so the snapshot is clocked
+  // only until it has taken the new set. It equals the copy whenever
+  // snap_stale is 0, which keeps the unconditional load below exact.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_stale <= 1'b0;
+    end else begin
+      snap_stale <= cfg_load | (snap_stale & opener_waiting);
+    end
+  end
+
+  always_ff @(posedge snap_clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_region    <= '0;
       snap_id_value  <= '0;
       snap_id_enable <= '0;
-    end else if (!opener_waiting) begin
+    end else begin
       snap_region    <= cfg_region;
       snap_id_value  <= cfg_id_value;
       snap_id_enable <= cfg_id_enable;
@@ -232,7 +254,7 @@ module ambd_ingest
 
   assign units_done  = (take && beat_pos == 6'd47) ? unit_pos + 7'd1 : unit_pos;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge busy_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_count <= 6'd0;
       unit_count <= 7'd0;
@@ -264,10 +286,10 @@ module ambd_ingest
 
   // Beats 0 to 7 shift in and leave again at beats 40 to 47, so the oldest
   // held beat is always the copy that the current repeat beat adds to.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= '0;
-    end else if (take && (held_beat || repeat_beat)) begin
+    end else begin
       held <= {held[6:0], head.data};
     end
   end
@@ -303,21 +325,25 @@ module ambd_ingest
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge busy_clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_en    <= 1'b0;
+      wr_en <= 1'b0;
+    end else begin
+      wr_en <= write_beat;
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       wr_bank  <= 1'b0;
       wr_addr  <= '0;
       wr_llr   <= '0;
       wr_field <= '0;
     end else begin
-      wr_en <= write_beat;
-      if (write_beat) begin
-        wr_bank  <= fill_bank;
-        wr_addr  <= lane_addr;
-        wr_llr   <= lane_llr;
-        wr_field <= lane_field;
-      end
+      wr_bank  <= fill_bank;
+      wr_addr  <= lane_addr;
+      wr_llr   <= lane_llr;
+      wr_field <= lane_field;
     end
   end
 
@@ -339,27 +365,39 @@ module ambd_ingest
   assign region_pos   = head.opener ? snap_region : region;
   assign units_closed = (units_done < region_pos) ? units_done : region_pos;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge open_clk or negedge rst_n) begin
     if (!rst_n) begin
-      region        <= '0;
-      seq_next      <= 8'd0;
-      set_id_value  <= '0;
-      set_id_enable <= '0;
-      set_seq       <= '0;
-    end else if (opener_go) begin
+      region   <= '0;
+      seq_next <= 8'd0;
+    end else begin
       region   <= snap_region;
       seq_next <= seq_next + 8'd1;
-      for (int b = 0; b < 2; b++) begin
-        if (fill_bank == 1'(b)) begin
-          set_id_value[b]  <= snap_id_value;
-          set_id_enable[b] <= snap_id_enable;
-          set_seq[b]       <= seq_next;
-        end
-      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  for (genvar b = 0; b < 2; b++) begin : g_set
+    logic [127:0] id_value;
+    logic [7:0]   id_enable;
+    logic [7:0]   seq;
+
+    always_ff @(posedge set_clk[b] or negedge rst_n) begin
+      if (!rst_n) begin
+        id_value  <= '0;
+        id_enable <= '0;
+        seq       <= '0;
+      end else begin
+        id_value  <= snap_id_value;
+        id_enable <= snap_id_enable;
+        seq       <= seq_next;
+      end
+    end
+
+    assign set_id_value[b]  = id_value;
+    assign set_id_enable[b] = id_enable;
+    assign set_seq[b]       = seq;
+  end
+
+  always_ff @(posedge busy_clk or negedge rst_n) begin
     if (!rst_n) begin
       set_units <= '0;
     end else if (close) begin
@@ -399,7 +437,7 @@ module ambd_ingest
   assign fill_bank_next = close ? ~fill_bank : fill_bank;
 
   // bank_full follows the close by two edges, after the last write
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge busy_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_busy    <= 2'b00;
       fill_bank    <= 1'b0;
@@ -442,13 +480,133 @@ module ambd_ingest
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge busy_clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped <= 16'd0;
     end else if (drop && dropped != 16'hffff) begin
       dropped <= dropped + 16'd1;
     end
   end
+
+  // -------------------------------------------------------------------------
+  // Clock gates
+  // -------------------------------------------------------------------------
+
+  logic       busy_enable;
+  logic       held_enable;
+  logic       write_enable;
+  logic       open_enable;
+  logic [1:0] set_enable;
+  logic       snap_enable;
+
+  // Every gate is also open while the domain is in reset. A simulation that
+  // starts with the reset already low gives the asynchronous clear no edge,
+  // so the registers behind a shut gate would keep their start values.
+  assign busy_enable  = ~rst_n | in_beat | head_go | wr_en | closing | closed
+                      | (bank_release != 2'b00);
+  assign held_enable  = ~rst_n | (take & (held_beat | repeat_beat));
+  assign write_enable = ~rst_n | write_beat;
+  assign open_enable  = ~rst_n | opener_go;
+  assign set_enable   = {2{~rst_n}} | ({2{opener_go}} & {fill_bank, ~fill_bank});
+  assign snap_enable  = ~rst_n | (snap_stale & ~opener_waiting);
+
+  ambd_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (busy_enable),
+    .test_enable (scan_en),
+    .gated_clk   (busy_clk)
+  );
+
+  ambd_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_enable),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  ambd_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  ambd_clock_gate u_open_gate (
+    .clk         (clk),
+    .enable      (open_enable),
+    .test_enable (scan_en),
+    .gated_clk   (open_clk)
+  );
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    ambd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (set_enable[b]),
+      .test_enable (scan_en),
+      .gated_clk   (set_clk[b])
+    );
+  end
+
+  ambd_clock_gate u_snap_gate (
+    .clk         (clk),
+    .enable      (snap_enable),
+    .test_enable (scan_en),
+    .gated_clk   (snap_clk)
+  );
+
+  // busy gate, open for every change and shut while idle or waiting
+  busy_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    (port_open_next != port_open) || (skid_count_next != skid_count)
+    || (skid_head_next != skid_head) || (skid_tail_next != skid_tail)
+    || take || close || (drop && dropped != 16'hffff) || (wr_en != write_beat)
+    || (bank_busy_next != bank_busy) || (closing != close) || (closed != closing)
+    || (closing_bank != fill_bank) || (closed_bank != closing_bank)
+    || (closed && !bank_full[closed_bank]) || ((bank_release & bank_full) != 2'b00)
+    |-> busy_enable);
+
+  busy_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
+    !in_beat && skid_count == 2'd0 && !wr_en && !closing && !closed
+    && bank_release == 2'b00 |-> !busy_enable);
+
+  busy_gate_wait : assert property (@(posedge clk) disable iff (!rst_n)
+    !in_beat && skid_count != 2'd0 && skid_head.opener && bank_busy[fill_bank]
+    && !wr_en && !closing && !closed && bank_release == 2'b00 |-> !busy_enable);
+
+  // repeat store, beats 0 to 7 and 40 to 47 of a unit
+  held_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    take && (beat_pos < 6'd8 || beat_pos >= 6'd40) |-> held_enable);
+
+  held_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
+    !take || (beat_pos >= 6'd8 && beat_pos < 6'd40) |-> !held_enable);
+
+  // bank write registers, beats 8 to 47
+  write_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    take && beat_pos >= 6'd8 |-> write_enable);
+
+  write_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
+    !take || beat_pos < 6'd8 |-> !write_enable);
+
+  // subframe opening
+  open_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    head_go && head.opener |-> open_enable && set_enable[fill_bank]);
+
+  open_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
+    !(head_go && head.opener) |-> !open_enable && set_enable == 2'b00);
+
+  set_gate_other : assert property (@(posedge clk) disable iff (!rst_n)
+    !set_enable[~fill_bank]);
+
+  // configuration snapshot
+  snap_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    !opener_waiting && {cfg_id_enable, cfg_id_value, cfg_region}
+                       != {snap_id_enable, snap_id_value, snap_region}
+    |-> snap_enable);
+
+  snap_gate_held : assert property (@(posedge clk) disable iff (!rst_n)
+    opener_waiting |-> !snap_enable);
+
+  snap_gate_once : assert property (@(posedge clk) disable iff (!rst_n)
+    snap_enable && !cfg_load |=> !snap_enable);
 
   // -------------------------------------------------------------------------
   // Checks

@@ -5,6 +5,7 @@
 module ambd_mbist (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         mode,
   input  logic         start,
   output logic         done,
@@ -77,7 +78,21 @@ module ambd_mbist (
   assign op_one = op_write ? ((element == 3'd1) | (element == 3'd3))
                            : ((element == 3'd2) | (element == 3'd4));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic test_active;
+  logic sequence_clk;
+
+  assign test_active = mode | running;
+
+  // The gates are also open in reset, so that a reset that is low from the
+  // start of a simulation still clears the registers behind them.
+  ambd_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (test_active | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       element <= 3'd0;
@@ -154,13 +169,29 @@ module ambd_mbist (
   logic        clear;
   logic [11:0] collar_done;
   logic [11:0] collar_fail;
+  logic [1:0]  active_delay;
+  logic        collar_enable;
 
   assign clear = start | ~mode;
+
+  // The collar pipeline is two stages deep, so the collar gates stay open
+  // for two cycles after the test ends to let it drain and clear.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_delay <= 2'b00;
+    end else begin
+      active_delay <= {active_delay[0], test_active};
+    end
+  end
+
+  assign collar_enable = ~rst_n | test_active | (active_delay != 2'b00);
 
   for (genvar m = 0; m < 8; m++) begin : g_sbuf
     ambd_mbist_collar #(.WIDTH(32)) u_collar (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .enable     (collar_enable),
       .clear      (clear),
       .read       (sbuf_bist_ren[m]),
       .expect_one (op_one),
@@ -175,6 +206,8 @@ module ambd_mbist (
     ambd_mbist_collar #(.WIDTH(64)) u_collar (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .enable     (collar_enable),
       .clear      (clear),
       .read       (surv_bist_ren[m]),
       .expect_one (op_one),
@@ -189,6 +222,8 @@ module ambd_mbist (
     ambd_mbist_collar #(.WIDTH(32)) u_collar (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .enable     (collar_enable),
       .clear      (clear),
       .read       (fifo_b_bist_ren[m]),
       .expect_one (op_one),
@@ -201,5 +236,27 @@ module ambd_mbist (
 
   assign done = &collar_done;
   assign fail = |collar_fail;
+
+  // -------------------------------------------------------------------------
+  // Clock gate checks
+  // -------------------------------------------------------------------------
+
+  sequence_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    mode || running |-> u_gate.enable);
+
+  sequence_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
+    !mode && !running |-> !u_gate.enable);
+
+  // The collars drain for two cycles after the test ends. A reset clears
+  // them at once, so no drain is needed across it.
+  collar_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    mode || running
+    || ($past(mode || running) && $past(rst_n))
+    || ($past(mode || running, 2) && $past(rst_n, 2) && $past(rst_n))
+    |-> collar_enable);
+
+  collar_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
+    !mode && !running && !$past(mode || running) && !$past(mode || running, 2)
+    |-> !collar_enable);
 
 endmodule

@@ -5,6 +5,7 @@
 module ambd_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // APB, word address
   input  logic         psel,
@@ -101,11 +102,26 @@ module ambd_regs (
   assign sample   = psel & (~penable | ~pready);
   assign write_go = psel & penable & pwrite & pready & ~pslverr;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every gate is also open in reset. A simulation that starts with the
+  // reset already low gives the asynchronous clear no edge, so the
+  // registers behind a shut gate would keep their start values.
+  logic read_enable;
+  logic read_clk;
+
+  assign read_enable = sample | ~rst_n;
+
+  ambd_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       prdata  <= 32'd0;
       pslverr <= 1'b0;
-    end else if (sample) begin
+    end else begin
       prdata  <= (pwrite || error) ? 32'd0 : read_value;
       pslverr <= error;
     end
@@ -126,24 +142,76 @@ module ambd_regs (
 
   assign cfg_write = write_go & mapped_rw;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // One gate for the region and one for each ID entry, each open only in
+  // the access phase of a write to it.
+  logic       region_enable;
+  logic       region_clk;
+  logic [7:0] entry_enable;
+
+  assign region_enable = ~rst_n | (write_go & sel_region);
+
+  ambd_clock_gate u_region_gate (
+    .clk         (clk),
+    .enable      (region_enable),
+    .test_enable (scan_en),
+    .gated_clk   (region_clk)
+  );
+
+  always_ff @(posedge region_clk or negedge rst_n) begin
     if (!rst_n) begin
-      region    <= REGION_RESET;
-      id_value  <= '0;
-      id_enable <= '0;
-    end else if (write_go) begin
-      if (sel_region) begin
-        region <= (pwdata > 32'(REGION_RESET)) ? REGION_RESET : pwdata[6:0];
-      end
-      if (sel_id) begin
-        for (int i = 0; i < 8; i++) begin
-          if (id_index == 3'(i)) begin
-            id_value[16 * i +: 16] <= pwdata[15:0];
-            id_enable[i]           <= pwdata[16];
-          end
-        end
-      end
+      region <= REGION_RESET;
+    end else begin
+      region <= (pwdata > 32'(REGION_RESET)) ? REGION_RESET : pwdata[6:0];
     end
   end
+
+  for (genvar i = 0; i < 8; i++) begin : g_id
+    logic        entry_clk;
+    logic [15:0] value;
+    logic        enable;
+
+    assign entry_enable[i] = ~rst_n | (write_go & sel_id & (id_index == 3'(i)));
+
+    ambd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value  <= '0;
+        enable <= 1'b0;
+      end else begin
+        value  <= pwdata[15:0];
+        enable <= pwdata[16];
+      end
+    end
+
+    assign id_value[16 * i +: 16] = value;
+    assign id_enable[i]           = enable;
+  end
+
+  // -------------------------------------------------------------------------
+  // Clock gate checks
+  // -------------------------------------------------------------------------
+
+  // Each gate opens only for its own load, so the bus signals are checked
+  // against the enables from the other side.
+  read_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    psel && (!penable || !pready) |-> read_enable);
+
+  read_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
+    !psel || (penable && pready) |-> !read_enable);
+
+  config_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    cfg_write |-> (region_enable || entry_enable != 8'd0));
+
+  config_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
+    !cfg_write |-> !region_enable && entry_enable == 8'd0);
+
+  config_gate_single : assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0({region_enable, entry_enable}));
 
 endmodule

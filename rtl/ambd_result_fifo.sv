@@ -5,6 +5,7 @@
 module ambd_result_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // decoder writes
   input  logic        wr_en,
@@ -48,6 +49,7 @@ module ambd_result_fifo (
   logic       in_flight;
   logic       captured_valid;
   logic [1:0] held_records;
+  logic       busy_clk;
 
   // At most two records may be read out and not yet taken, one in the
   // capture register and one on the port. A read is issued only when it
@@ -56,7 +58,7 @@ module ambd_result_fifo (
   assign held_records = {1'b0, in_flight} + {1'b0, captured_valid} + {1'b0, res_valid};
   assign rd_issue     = (stored != 9'd0) & (held_records <= 2'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge busy_clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_ptr <= 8'd0;
       rd_ptr <= 8'd0;
@@ -151,18 +153,60 @@ module ambd_result_fifo (
 
   assign port_load = captured_valid & (~res_valid | res_ready);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // One capture gate for each macro, placed beside it on the macro's leaf
+  // clock net, so the read path keeps its common clock path. Like every
+  // gate of the unit it is also open in reset, so that a reset that is low
+  // from the start of a simulation still clears the registers at an edge.
+  logic        capture_enable;
+  logic        capture_low_clk;
+  logic        capture_high_clk;
+  logic [31:0] captured_low;
+  logic [31:0] captured_high;
+
+  assign capture_enable = in_flight | ~rst_n;
+
+  ambd_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clk   (capture_low_clk)
+  );
+
+  ambd_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clk   (capture_high_clk)
+  );
+
+  always_ff @(posedge capture_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured_low <= '0;
+    end else begin
+      captured_low <= sram_dout[31:0];
+    end
+  end
+
+  always_ff @(posedge capture_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured_high <= '0;
+    end else begin
+      captured_high <= sram_dout[63:32];
+    end
+  end
+
+  assign captured = {captured_high, captured_low};
+
+  always_ff @(posedge busy_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight      <= 1'b0;
       captured_valid <= 1'b0;
-      captured       <= '0;
       res_valid      <= 1'b0;
       res_data       <= '0;
     end else begin
       in_flight <= rd_issue;
       if (in_flight) begin
         captured_valid <= 1'b1;
-        captured       <= sram_dout;
       end else if (port_load) begin
         captured_valid <= 1'b0;
       end
@@ -179,7 +223,7 @@ module ambd_result_fifo (
   // Record counters
   // -------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge busy_clk or negedge rst_n) begin
     if (!rst_n) begin
       hits      <= 16'd0;
       subframes <= 16'd0;
@@ -192,6 +236,35 @@ module ambd_result_fifo (
       end
     end
   end
+
+  // -------------------------------------------------------------------------
+  // Clock gate
+  // -------------------------------------------------------------------------
+
+  logic busy_enable;
+
+  assign busy_enable = ~rst_n | wr_en | rd_issue | in_flight | captured_valid | res_valid;
+
+  ambd_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (busy_enable),
+    .test_enable (scan_en),
+    .gated_clk   (busy_clk)
+  );
+
+  busy_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    wr_en || rd_issue || (in_flight != rd_issue) || in_flight || port_load
+    || (res_valid && res_ready) |-> busy_enable);
+
+  busy_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
+    !wr_en && stored == 9'd0 && !in_flight && !captured_valid && !res_valid
+    |-> !busy_enable);
+
+  capture_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    rd_issue |=> u_low_gate.enable && u_high_gate.enable);
+
+  capture_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
+    !rd_issue |=> !u_low_gate.enable && !u_high_gate.enable);
 
   // -------------------------------------------------------------------------
   // Checks

@@ -5,6 +5,7 @@
 module ambd_softbuf (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // ingest writes, lane j in each packed field
   input  logic         wr_en,
@@ -217,24 +218,51 @@ module ambd_softbuf (
   logic             data_bank;
   logic [7:0][31:0] captured;
 
-  // The macro output settles 6.45 ns after the edge, so each word is
-  // captured in a register at its own macro and only muxed a cycle later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_done <= 2'b00;
       data_bank <= 1'b0;
-      captured  <= '0;
     end else begin
       read_done <= bank_read;
       if (read_done != 2'b00) begin
         data_bank <= read_done[1];
       end
-      for (int m = 0; m < 8; m++) begin
-        if (read_done[m / 4]) begin
-          captured[m] <= sram_dout[32 * m +: 32];
-        end
+    end
+  end
+
+  // The macro output settles 6.45 ns after the edge, so each word is
+  // captured in a register at its own macro and only muxed a cycle later.
+  // Each register has its own clock gate, placed beside the macro on the
+  // macro's leaf clock net, so the read path keeps its common clock path.
+  // The gates are also open in reset, so that a reset that is low from the
+  // start of a simulation still clears the registers at a clock edge.
+  for (genvar m = 0; m < 8; m++) begin : g_capture
+    logic        capture_clk;
+    logic [31:0] word;
+
+    ambd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_done[m / 4] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= sram_dout[32 * m +: 32];
       end
     end
+
+    assign captured[m] = word;
+
+    // open in the cycle after each read of the bank, shut otherwise
+    capture_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+      bank_read[m / 4] |=> u_gate.enable);
+
+    capture_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
+      !bank_read[m / 4] |=> !u_gate.enable);
   end
 
   assign rd_data = data_bank ? {captured[7], captured[6], captured[5], captured[4]}
