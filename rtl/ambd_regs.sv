@@ -197,16 +197,19 @@ module ambd_regs (
   // Clock gate checks
   // -------------------------------------------------------------------------
 
-  // Each gate opens only for its own load, so the bus signals are checked
-  // against the enables from the other side.
+  // read data, setup phase and reset wait
   read_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
     psel && (!penable || !pready) |-> read_enable);
 
   read_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
     !psel || (penable && pready) |-> !read_enable);
 
-  config_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
-    cfg_write |-> (region_enable || entry_enable != 8'd0));
+  // configuration, one gate for each write
+  region_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    write_go && sel_region |-> region_enable);
+
+  entry_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    write_go && sel_id |-> entry_enable[id_index]);
 
   config_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
     !cfg_write |-> !region_enable && entry_enable == 8'd0);
