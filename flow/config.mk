@@ -72,7 +72,7 @@ export CAP_SCALE_slow CAP_SCALE_fast
 # of 767. It is built on the platform's values, and the repair behind it
 # (post_cts.tcl) sets these again.
 export PRE_RESIZE_TCL       = $(AMBD_DIR)/flow/rc_corners.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(AMBD_DIR)/flow/rc_corners.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(AMBD_DIR)/flow/pre_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(AMBD_DIR)/flow/rc_corners.tcl
 
 # ---------------------------------------------------------------------------
@@ -116,6 +116,9 @@ export POST_CTS_TCL           = $(AMBD_DIR)/flow/post_cts.tcl
 
 # SRAM inputs need hold margin at the fast corner (flow/timing.mk)
 export HOLD_SLACK_MARGIN
+
+# Setup target of the repair at global route (flow/pre_global_route.tcl)
+export GRT_SETUP_MARGIN = -0.3
 
 # ---------------------------------------------------------------------------
 # Routing and finishing
