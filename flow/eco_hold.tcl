@@ -27,7 +27,17 @@ report_worst_slack -min -digits 4
 
 set block [ord::get_db_block]
 set before [dict create]
-foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Cells that the repairs before routing sized up on paths with slack to spare
+# are sized down again, now that the wires are extracted. The estimates at
+# global route read the deep sort paths of the best-4 unit up to 0.9 ns low,
+# so only here can spare slack be told from false misses. The nets of the
+# resized cells are routed again below, which cost a sort path 0.17 ns with a
+# margin of 0.6 ns, so the margin is 0.8 ns.
+repair_timing -recover_power 100 -setup_margin 0.8 -match_cell_footprint -verbose
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0 \
   -max_buffer_percent 5 -verbose
@@ -38,7 +48,7 @@ check_placement
 set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation] } {
+  if { ![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]] } {
     lappend added $inst
   }
 }
@@ -47,21 +57,50 @@ foreach inst [$block getInsts] {
 # Wires to lay again
 # ---------------------------------------------------------------------------
 
-# Wires already laid over a new or moved cell leave its pins no access, so
-# its own nets and those that cross it on Metal1 or Metal2 are routed again.
-set halo  [expr { [$block getDbUnitsPerMicron] / 2 }]
-set boxes {}
+# Wires already laid over a new, moved or resized cell leave its pins no
+# access, so its own nets and those that cross it on Metal1 or Metal2 are
+# routed again. The cells are looked up in bins of 10 um.
+set dbu   [$block getDbUnitsPerMicron]
+set halo  [expr { $dbu / 2 }]
+set bin   [expr { 10 * $dbu }]
+set touched [dict create]
+set boxes [dict create]
 foreach inst $added {
+  dict set touched $inst 1
   set box [$inst getBBox]
-  lappend boxes [list [expr { [$box xMin] - $halo }] [$box yMin] [expr { [$box xMax] + $halo }] [$box yMax]]
+  set x1 [expr { [$box xMin] - $halo }]
+  set x2 [expr { [$box xMax] + $halo }]
+  set box [list $x1 [$box yMin] $x2 [$box yMax]]
+  for { set column [expr { $x1 / $bin }] } { $column <= $x2 / $bin } { incr column } {
+    for { set row [expr { [lindex $box 1] / $bin }] } { $row <= [lindex $box 3] / $bin } { incr row } {
+      dict lappend boxes "$column,$row" $box
+    }
+  }
 }
+
+proc shape_hits { shape } {
+  upvar boxes boxes bin bin
+  for { set column [expr { [$shape xMin] / $bin }] } { $column <= [$shape xMax] / $bin } { incr column } {
+    for { set row [expr { [$shape yMin] / $bin }] } { $row <= [$shape yMax] / $bin } { incr row } {
+      if { ![dict exists $boxes "$column,$row"] } { continue }
+      foreach box [dict get $boxes "$column,$row"] {
+        lassign $box x1 y1 x2 y2
+        if { [$shape xMax] > $x1 && [$shape xMin] < $x2 && [$shape yMax] > $y1 && [$shape yMin] < $y2 } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set crossing 0
 foreach net [$block getNets] {
   set wire [$net getWire]
   if { [$net isSpecial] || $wire eq "NULL" } { continue }
   set hit 0
   foreach iterm [$net getITerms] {
-    if { [lsearch -exact $added [$iterm getInst]] >= 0 } { set hit 1; break }
+    if { [dict exists $touched [$iterm getInst]] } { set hit 1; break }
   }
   set shapes [odb::dbWireShapeItr]
   $shapes begin $wire
@@ -70,19 +109,13 @@ foreach net [$block getNets] {
     if { [$shape isVia] } { continue }
     set layer [[$shape getTechLayer] getName]
     if { $layer ne "Metal1" && $layer ne "Metal2" } { continue }
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      if { [$shape xMax] > $x1 && [$shape xMin] < $x2 && [$shape yMax] > $y1 && [$shape yMin] < $y2 } {
-        set hit 1
-        break
-      }
-    }
+    set hit [shape_hits $shape]
   }
   if { $hit } {
     odb::dbWire_destroy $wire
     incr crossing
   }
 }
-utl::info FLW 801 "eco: [llength $added] cells added or moved, $crossing nets routed again"
+utl::info FLW 801 "eco: [llength $added] cells added, moved or resized, $crossing nets routed again"
 
 write_db $::env(ODB_OUT)
