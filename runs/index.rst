@@ -128,6 +128,15 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 1,633,043
      - ``power_idle.rst``
+   * - R13
+     - GDS, slack and electrical checks
+     - +0.614
+     - 0
+     - +0.133
+     - 1,548
+     - 
+     - 1,622,107
+     - ``recovery.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -160,3 +169,9 @@ the commit of release 1.1, c448ab4.
 R12 measures the idle power of the R10 layout with ``make power-idle``. It
 is 33.5 mW at the typical corner between subframes, against 60.0 mW in the
 power-virus window. Its timing and area figures are R10's.
+
+R13 is the layout of R10's flow with the repair at global route aimed at
+-0.3 ns and without its finishing pass, and a recovery pass on the
+extracted wires (Recovery of the Repair Buffers). Its cell area is
+605,454 um2, against 616,390 um2 at R10 and 610,805 um2 at R8. Only the
+sign-off checks slack and electrical were run on it.
