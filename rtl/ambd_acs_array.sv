@@ -147,7 +147,7 @@ module ambd_acs_array #(
 
   ambd_clock_gate u_gate (
     .clk         (clk),
-    .enable      (metric_enable),
+    .enable      (metric_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (metric_clk)
   );

@@ -131,7 +131,7 @@ module ambd_best4 (
 
   ambd_clock_gate u_gate_group (
     .clk         (clk),
-    .enable      (group_enable),
+    .enable      (group_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (group_clk)
   );
@@ -207,7 +207,7 @@ module ambd_best4 (
 
   ambd_clock_gate u_gate_sort (
     .clk         (clk),
-    .enable      (sort_enable),
+    .enable      (sort_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (sort_clk)
   );
@@ -238,7 +238,7 @@ module ambd_best4 (
 
   ambd_clock_gate u_gate_merge (
     .clk         (clk),
-    .enable      (merge_enable),
+    .enable      (merge_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (merge_clk)
   );
@@ -269,7 +269,7 @@ module ambd_best4 (
 
   ambd_clock_gate u_gate_best (
     .clk         (clk),
-    .enable      (best_enable),
+    .enable      (best_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (best_clk)
   );

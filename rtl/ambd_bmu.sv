@@ -66,7 +66,7 @@ module ambd_bmu
 
   ambd_clock_gate u_gate_read (
     .clk         (clk),
-    .enable      (read_enable),
+    .enable      (read_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -111,7 +111,7 @@ module ambd_bmu
 
     ambd_clock_gate u_gate (
       .clk         (clk),
-      .enable      (prefetch_enable[entry]),
+      .enable      (prefetch_enable[entry] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (prefetch_clk[entry])
     );
@@ -167,7 +167,7 @@ module ambd_bmu
 
   ambd_clock_gate u_gate_row (
     .clk         (clk),
-    .enable      (row_enable),
+    .enable      (row_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (row_clk)
   );
@@ -189,7 +189,7 @@ module ambd_bmu
 
   ambd_clock_gate u_gate_step (
     .clk         (clk),
-    .enable      (step_enable),
+    .enable      (step_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (step_clk)
   );

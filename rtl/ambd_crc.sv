@@ -79,7 +79,7 @@ module ambd_crc (
 
   ambd_clock_gate u_gate_check (
     .clk         (clk),
-    .enable      (check_enable),
+    .enable      (check_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (check_clk)
   );
@@ -118,7 +118,7 @@ module ambd_crc (
 
   ambd_clock_gate u_gate_match (
     .clk         (clk),
-    .enable      (match_enable),
+    .enable      (match_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (match_clk)
   );
@@ -172,7 +172,7 @@ module ambd_crc (
 
   ambd_clock_gate u_gate_result (
     .clk         (clk),
-    .enable      (result_enable),
+    .enable      (result_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );

@@ -152,7 +152,7 @@ module ambd_sched (
 
   ambd_clock_gate u_gate_launch (
     .clk         (clk),
-    .enable      (launch_enable),
+    .enable      (launch_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (launch_clk)
   );
@@ -198,7 +198,7 @@ module ambd_sched (
 
   ambd_clock_gate u_gate_slot (
     .clk         (clk),
-    .enable      (slot_enable),
+    .enable      (slot_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (slot_clk)
   );
@@ -276,7 +276,7 @@ module ambd_sched (
 
   ambd_clock_gate u_gate_snapshot (
     .clk         (clk),
-    .enable      (snapshot_enable),
+    .enable      (snapshot_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
@@ -341,7 +341,7 @@ module ambd_sched (
 
   ambd_clock_gate u_gate_record (
     .clk         (clk),
-    .enable      (record_enable),
+    .enable      (record_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (record_clk)
   );

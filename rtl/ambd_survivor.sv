@@ -48,7 +48,7 @@ module ambd_survivor (
 
   ambd_clock_gate u_gate_write (
     .clk         (clk),
-    .enable      (write_gate_enable),
+    .enable      (write_gate_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
@@ -171,7 +171,7 @@ module ambd_survivor (
 
     ambd_clock_gate u_gate (
       .clk         (clk),
-      .enable      (capture_enable[m]),
+      .enable      (capture_enable[m] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (capture_clk[m])
     );

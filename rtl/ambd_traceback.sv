@@ -47,7 +47,7 @@ module ambd_traceback (
 
   ambd_clock_gate u_gate_read (
     .clk         (clk),
-    .enable      (read_gate_enable),
+    .enable      (read_gate_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -92,21 +92,21 @@ module ambd_traceback (
 
   ambd_clock_gate u_gate_state (
     .clk         (clk),
-    .enable      (state_enable),
+    .enable      (state_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (state_clk)
   );
 
   ambd_clock_gate u_gate_origin (
     .clk         (clk),
-    .enable      (origin_enable),
+    .enable      (origin_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (origin_clk)
   );
 
   ambd_clock_gate u_gate_bits (
     .clk         (clk),
-    .enable      (bits_enable),
+    .enable      (bits_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (bits_clk)
   );
