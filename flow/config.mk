@@ -111,6 +111,11 @@ export CTS_CLUSTER_SIZE       = 8
 # (flow/clock_spread.tcl)
 export CLOCK_TILE       = 50
 export CLOCK_TILE_LIMIT = 4
+# Gates that capture an SRAM's read data join the SRAM's leaf net, and
+# gated branches that come earlier than the free registers by over 30 ps
+# get delay cells ahead of their gate (flow/gate_balance.tcl)
+export GATE_BALANCE_PS  = 30
+export GATE_DELAY_CELL  = sg13g2_buf_1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(AMBD_DIR)/flow/post_cts.tcl
 

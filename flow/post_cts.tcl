@@ -16,6 +16,7 @@ foreach clock [all_clocks] {
   }
 }
 
+source [file join [file dirname [info script]] gate_balance.tcl]
 source [file join [file dirname [info script]] clock_spread.tcl]
 
 estimate_parasitics -placement

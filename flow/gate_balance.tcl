@@ -1,0 +1,252 @@
+# ---------------------------------------------------------------------------
+# gate_balance.tcl    Clock gates joined to their branches after the tree
+# ---------------------------------------------------------------------------
+
+# Netlist walk
+proc output_pins {instance} { get_pins -of_objects $instance -filter "direction == output" }
+proc input_pins {instance} { get_pins -of_objects $instance -filter "direction == input" }
+proc net_loads {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $net eq "NULL"} { return {} }
+  get_pins -quiet -of_objects $net -filter "direction == input"
+}
+proc net_loads_of {net} { get_pins -quiet -of_objects $net -filter "direction == input" }
+proc net_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $net eq "NULL"} { return {} }
+  get_pins -quiet -of_objects $net -filter "direction == output"
+}
+proc is_repeater {instance} {
+  expr {[get_property $instance is_buffer] || [get_property $instance is_inverter]}
+}
+proc pin_named {instance name} {
+  foreach pin [get_pins -of_objects $instance] {
+    if {[string match */$name [get_full_name $pin]]} { return $pin }
+  }
+  error "[get_full_name $instance] has no pin $name"
+}
+
+# Register clock pins behind a gate, through the tree's buffers
+proc gated_sinks {gate} {
+  set sinks {}
+  set frontier [list [pin_named $gate GCLK]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach driver $frontier {
+      foreach load [net_loads $driver] {
+        set instance [get_property $load instance]
+        if {[is_repeater $instance]} {
+          lappend next {*}[output_pins $instance]
+        } elseif {[get_property $instance is_clock_gate]} {
+          error "clock gate [get_full_name $instance] sits behind [get_full_name $gate]"
+        } else {
+          lappend sinks $load
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $sinks
+}
+
+# The SRAM whose output a register captures, through buffers only
+proc captured_macro {register} {
+  set pin [pin_named $register D]
+  for {set step 0} {$step < 4} {incr step} {
+    set driver [net_driver $pin]
+    if {[llength $driver] != 1} { return "" }
+    set instance [get_property $driver instance]
+    if {$instance eq ""} { return "" }
+    if {[get_property $instance is_memory] || [get_property $instance is_macro]} { return $instance }
+    if {![is_repeater $instance]} { return "" }
+    set pin [lindex [input_pins $instance] 0]
+  }
+  return ""
+}
+
+# Arrivals at the first corner (slow) where the session has several
+set ::arrival_scene {}
+set scene_names [lmap handle [sta::corners] { $handle name }]
+if {[llength $scene_names] > 1} { set ::arrival_scene [list -scene [lindex $scene_names 0]] }
+
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text { report_arrival {*}$::arrival_scene -digits 6 $pin }
+    if {![regexp -line {^\(clk_\w+ \^\) r (\S+):(\S+) f} $text -> early late]} {
+      error "cannot read the clock arrival at [get_full_name $pin] from: $text"
+    }
+    set total [expr {$total + ($early + $late) / 2.0}]
+    incr count
+  }
+  if {$count == 0} { error "no clock pin to average" }
+  expr {$total / $count}
+}
+
+set gates [lsort [lmap instance [get_cells -hierarchical *] {
+  if {![get_property $instance is_clock_gate]} continue
+  set instance
+}]]
+puts "gate_balance: [llength $gates] clock gates"
+
+# ---------------------------------------------------------------------------
+# Free registers
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set tolerance [expr {$::env(GATE_BALANCE_PS) / 1000.0}]
+set delay_cell $::env(GATE_DELAY_CELL)
+
+proc arrival {pin} {
+  with_output_to_variable text { report_arrival {*}$::arrival_scene -digits 6 $pin }
+  if {![regexp -line {^\(clk_\w+ \^\) r (\S+):(\S+) f} $text -> early late]} {
+    error "cannot read the clock arrival at [get_full_name $pin] from: $text"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+set behind {}
+foreach gate $gates {
+  foreach sink [gated_sinks $gate] { dict set behind [get_full_name $sink] 1 }
+}
+foreach clock {clk_core clk_apb} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set instance [get_property $pin instance]
+    if {[get_property $instance is_memory] || [get_property $instance is_clock_gate]} continue
+    if {![dict exists $behind [get_full_name $pin]]} { lappend pins $pin }
+  }
+  set free($clock) [mean_arrival $pins]
+}
+puts [format "gate_balance: free registers at %.3f ns (clk_core), %.3f ns (clk_apb)" $free(clk_core) $free(clk_apb)]
+
+# ---------------------------------------------------------------------------
+# Gates beside an SRAM
+# ---------------------------------------------------------------------------
+
+# A gate whose registers capture the read data of one SRAM, and of no other,
+# takes its clock from that SRAM's own branch, so that the read path keeps
+# a common clock path. On the SRAM's leaf net the gate and the buffers
+# behind it would make these registers later than the free ones by their
+# own delay, so the gate joins the ancestor of that leaf net whose arrival
+# leaves the registers nearest the free mean without being later, and climbs
+# on while the wire to it leaves them later by more than the tolerance. The
+# branch it left is removed where nothing else hangs on it.
+set moved 0
+foreach gate $gates {
+  set sinks [gated_sinks $gate]
+  set registers [lsort -unique [lmap sink $sinks { get_property $sink instance }]]
+  set macros {}
+  foreach register $registers {
+    set macro [captured_macro $register]
+    if {$macro ne ""} { lappend macros [get_full_name $macro] }
+  }
+  set macros [lsort -unique $macros]
+  if {[llength $macros] != 1} continue
+
+  set macro [get_cells [lindex $macros 0]]
+  set macro_pin [lindex [lmap pin [get_pins -of_objects $macro] {
+    if {![string match */A_CLK [get_full_name $pin]] && ![string match */B_CLK [get_full_name $pin]]} continue
+    set pin
+  }] 0]
+  set gate_clock [pin_named $gate CLK]
+  set clock [expr {[string match *apb* [get_full_name $gate]] ? "clk_apb" : "clk_core"}]
+  set subtree [expr {[mean_arrival $sinks] - [arrival $gate_clock]}]
+  set target [expr {$free($clock) - $subtree}]
+
+  # Ancestors of the SRAM's clock pin, leaf first
+  set ancestors {}
+  set driver [net_driver $macro_pin]
+  while {[llength $driver] == 1} {
+    set instance [get_property $driver instance]
+    if {$instance eq "" || ![is_repeater $instance]} break
+    lappend ancestors [list [get_nets -of_objects $driver] [arrival $driver]]
+    set driver [net_driver [lindex [input_pins $instance] 0]]
+  }
+  if {![llength $ancestors]} { error "the clock pin of [get_full_name $macro] has no buffer ahead of it" }
+  set level 0
+  while {$level < [llength $ancestors] - 1 && [lindex $ancestors $level 1] > $target} { incr level }
+
+  # The wire to a higher net comes on top, so the gate climbs on while its
+  # registers stay later than the free ones by more than the tolerance
+  set old_net [get_nets -of_objects $gate_clock]
+  set start_net $old_net
+  while 1 {
+    set chosen [lindex $ancestors $level 0]
+    if {[get_full_name $old_net] ne [get_full_name $chosen]} {
+      disconnect_pin $old_net $gate_clock
+      connect_pin $chosen $gate_clock
+      estimate_parasitics -placement
+    }
+    set apart [expr {[mean_arrival $sinks] - $free($clock)}]
+    if {$apart <= $tolerance || $level == [llength $ancestors] - 1} break
+    set old_net $chosen
+    incr level
+  }
+  set old_net $start_net
+  if {[get_full_name $old_net] eq [get_full_name $chosen]} continue
+  incr moved
+  puts [format "gate_balance: %s joins %s, %d levels above the leaf of %s (subtree %.3f ns, %+.1f ps from the free registers)" \
+          [get_full_name $gate] [get_full_name $chosen] $level [get_full_name $macro] $subtree [expr {$apart * 1000}]]
+
+  # Dangling branch
+  while {[llength [net_loads_of $old_net]] == 0} {
+    set drivers [get_pins -quiet -of_objects $old_net -filter "direction == output"]
+    if {[llength $drivers] != 1} break
+    set driver [get_property $drivers instance]
+    if {![is_repeater $driver] || ![string match clk* [get_full_name $driver]]} break
+    set upstream [get_nets -quiet -of_objects [lindex [input_pins $driver] 0]]
+    puts "gate_balance: removes [get_full_name $driver], which drove nothing else"
+    delete_instance $driver
+    delete_net $old_net
+    if {$upstream eq ""} break
+    set old_net $upstream
+  }
+}
+puts "gate_balance: $moved gates moved onto their SRAMs' branches"
+
+# ---------------------------------------------------------------------------
+# Gated against free branches
+# ---------------------------------------------------------------------------
+
+# The tree builder balances gated branches only coarsely. A branch whose
+# registers come earlier than the free registers of their clock by more
+# than the tolerance gets delay buffers ahead of its gate, one at a time,
+# until it is within the tolerance or one more would overshoot.
+estimate_parasitics -placement
+set added 0
+foreach gate $gates {
+  set sinks [gated_sinks $gate]
+  with_output_to_variable text { report_arrival {*}$::arrival_scene -digits 6 [pin_named $gate CLK] }
+  if {![regexp -line {^\((clk_\w+) \^\)} $text -> clock]} { error "cannot read the clock of [get_full_name $gate]" }
+  set apart [expr {[mean_arrival $sinks] - $free($clock)}]
+  set count 0
+  while {$apart < -$tolerance} {
+    set clock_pin [pin_named $gate CLK]
+    set name [string map {. _ / _ [ _ ] _} [get_full_name $gate]]
+    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [list $clock_pin] \
+                  -buffer_name clkbal_${name}_$count -net_name clkbal_${name}_net_$count]
+    estimate_parasitics -placement
+    set later [expr {[mean_arrival $sinks] - $free($clock)}]
+    # One cell too many is taken out again by hand, since remove_buffers
+    # with a name that matches nothing strips every buffer
+    if {abs($later) > abs($apart)} {
+      set clock_pin [pin_named $gate CLK]
+      set input_net [get_nets -of_objects [lindex [input_pins $buffer] 0]]
+      set output_net [get_nets -of_objects $clock_pin]
+      disconnect_pin $output_net $clock_pin
+      delete_instance $buffer
+      delete_net $output_net
+      connect_pin $input_net $clock_pin
+      estimate_parasitics -placement
+      break
+    }
+    set apart $later
+    incr count
+    incr added
+  }
+  puts [format "gate_balance: %-50s %4d flops %+7.1f ps from the free registers, %d delay cells" \
+          [get_full_name $gate] [llength $sinks] [expr {$apart * 1000}] $count]
+}
+puts "gate_balance: $added delay cells ahead of the gates"
