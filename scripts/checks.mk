@@ -13,9 +13,10 @@ TM2_GDS   = $(FLOW_OUT)/final/ambd.gds
 GDS_IF_MISSING = $(if $(wildcard $(TM2_GDS)),,$(TM2_GDS))
 TM2_CHECK = $(PYTHON_EXE) scripts/check_tm2.py
 
-OWN_CHECKS = check-scan check-scan-fault check-xprop check-xprop-fault check-tm2 check-tm2-fault
+OWN_CHECKS = check-scan check-scan-fault check-xprop check-xprop-fault check-tm2 check-tm2-fault \
+             reset-tree reset-tree-fault
 
-.PHONY: check-tm2 check-tm2-fault own-checks
+.PHONY: check-tm2 check-tm2-fault reset-tree reset-tree-fault own-checks
 
 # ---------------------------------------------------------------------------
 # TopMetal2 wide-line spacing
@@ -38,6 +39,51 @@ check-tm2-fault: $(GDS_IF_MISSING)
 	else \
 	  grep -E '^(spacing|worst|FAIL)' $(CHECK_DIR)/tm2/fault.log; \
 	  echo "check-tm2-fault: the added line failed the check, as it must"; \
+	fi
+
+# ---------------------------------------------------------------------------
+# Reset trees
+# ---------------------------------------------------------------------------
+
+RESET_DEF    ?= $(FLOW_OUT)/final/ambd.def
+RESET_SPEF   ?= $(FLOW_OUT)/timing/ambd
+RESET_LEVELS  = 7
+RESET_INPUTS  = $(if $(wildcard $(RESET_DEF)),,$(RESET_DEF)) \
+                $(foreach c,slow fast,$(if $(wildcard $(RESET_SPEF)_$(c).spef),,$(RESET_SPEF)_$(c).spef))
+
+reset_check = LIB_FILES="$(CORNER_LIBS_$(1))" LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(RESET_DEF) \
+  SPEF_FILE=$(RESET_SPEF)_$(1).spef MODE_SDC=constraints/ambd_func.sdc CORNER=$(1) \
+  MAX_LEVELS=$(RESET_LEVELS) RESETS="u_core_reset u_apb_reset" REPORT_FILE=$(2) $(3) \
+  openroad -no_init -exit scripts/reset_tree.tcl > $(2:.txt=.log) 2>&1
+
+# Depth, buffers, arrival spread and release slack of both resets
+reset-tree: $(RESET_INPUTS)
+	@mkdir -p $(CHECK_DIR)/reset
+	@rm -f $(CHECK_DIR)/reset/*.txt
+	@failed=0; \
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then $(call reset_check,slow,$(CHECK_DIR)/reset/slow.txt); \
+	  else $(call reset_check,fast,$(CHECK_DIR)/reset/fast.txt); fi; \
+	  status=$$?; \
+	  if [ ! -s $(CHECK_DIR)/reset/$$corner.txt ]; then \
+	    tail -5 $(CHECK_DIR)/reset/$$corner.log; echo "reset-tree: no figures at $$corner"; exit 1; \
+	  fi; \
+	  cat $(CHECK_DIR)/reset/$$corner.txt; \
+	  if [ $$status -ne 0 ]; then failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "reset-tree: FAIL"; exit 1; fi
+
+# The same layout with eight buffers ahead of one core reset pin must fail
+reset-tree-fault: $(RESET_INPUTS)
+	@mkdir -p $(CHECK_DIR)/reset
+	@rm -f $(CHECK_DIR)/reset/fault.txt
+	@if $(call reset_check,slow,$(CHECK_DIR)/reset/fault.txt,FAULT_CHAIN=8); then \
+	  cat $(CHECK_DIR)/reset/fault.txt; echo "reset-tree-fault: the longer branch passed the check"; exit 1; \
+	elif ! grep -q 'u_core_reset.*FAIL levels' $(CHECK_DIR)/reset/fault.txt 2>/dev/null; then \
+	  tail -5 $(CHECK_DIR)/reset/fault.log; echo "reset-tree-fault: the check stopped before measuring"; exit 1; \
+	else \
+	  cat $(CHECK_DIR)/reset/fault.txt; \
+	  echo "reset-tree-fault: the longer branch failed the check, as it must"; \
 	fi
 
 # ---------------------------------------------------------------------------
