@@ -82,9 +82,10 @@ export PRE_FINAL_REPORT_TCL = $(AMBD_DIR)/flow/rc_corners.tcl
 export PLACE_DENSITY                 = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(AMBD_DIR)/flow/scan_stitch.tcl
 
-# Both synchronized resets get their own buffer trees once the cells have
-# places, ahead of the placement repair
+# The core reset gets its own buffer tree once the cells have places, and
+# the spare bank follows the placement repair, which would merge its ties
 export POST_GLOBAL_PLACE_TCL = $(AMBD_DIR)/flow/reset_tree.tcl
+export POST_RESIZE_TCL       = $(AMBD_DIR)/flow/spares.tcl
 
 # Metal5 straps over the add-compare-select array, the traceback and the
 # configuration crossing, the logic hot spots of the drop map, where

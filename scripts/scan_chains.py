@@ -13,6 +13,7 @@ CHAINS = 8
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
+SPARE = re.compile(r"^spare_\d+_\d+_")
 
 
 # ---------------------------------------------------------------------------
@@ -110,8 +111,9 @@ def trace(masters, nets):
             net = net_of.get((name, "Q"))
         chains.append({"flops": flops, "inverted": inversions % 2 == 1})
 
+    # Spare flops stay off the chains until an ECO takes one
     loose = sorted(inst for inst, master in masters.items()
-                   if SCAN_FLOP.match(master) and inst not in chained)
+                   if SCAN_FLOP.match(master) and inst not in chained and not SPARE.match(inst))
     if loose:
         errors.append(f"{len(loose)} scan flops are on no chain, first {loose[0]}")
     return chains, errors
