@@ -45,7 +45,7 @@ CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -m
 
 FLOORPLAN_SCRIPTS = $(FLOW_CONFIG) flow/floorplan.py flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl \
                     flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/power_taps.tcl
-PLACE_SCRIPTS     = flow/scan_stitch.tcl flow/rc_corners.tcl flow/unit_straps.tcl
+PLACE_SCRIPTS     = flow/scan_stitch.tcl flow/reset_tree.tcl flow/spares.tcl flow/rc_corners.tcl flow/unit_straps.tcl
 CTS_SCRIPTS       = flow/post_cts.tcl flow/gate_balance.tcl flow/clock_spread.tcl flow/rc_corners.tcl
 
 .PHONY: floorplan place cts route eco final final-timing check-floorplan check-floorplan-fault
