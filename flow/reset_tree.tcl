@@ -86,6 +86,22 @@ proc reset_tree { sync prefix } {
   set root_driver [[lindex $roots 0] getInst]
   set root [[lindex $roots 0] getNet]
 
+  # the multiplexer must be the bypass, selected by test_mode
+  set select [$root_driver findITerm S]
+  set net [expr { $select eq "NULL" ? "NULL" : [$select getNet] }]
+  while { $net ne "NULL" && [llength [$net getBTerms]] == 0 } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [regexp {^sg13g2_buf} [[[$iterm getInst] getMaster] getName]] } {
+        set driver [$iterm getInst]
+      }
+    }
+    set net [expr { $driver eq "" ? "NULL" : [[$driver findITerm A] getNet] }]
+  }
+  if { $net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne "test_mode" } {
+    utl::error FLW 756 "reset tree: [$root_driver getName] behind $sync is not selected by test_mode"
+  }
+
   # sinks: every buffer of the cone goes, so that each sink can be taken
   # straight from the root. An inverter would need its polarity kept.
   set sinks {}
@@ -107,6 +123,9 @@ proc reset_tree { sync prefix } {
           set out [[$inst findITerm X] getNet]
           if { $out ne "NULL" } { lappend next $out; lappend old_nets $out }
           continue
+        }
+        if { [[$iterm getMTerm] getName] ne "RESET_B" } {
+          utl::error FLW 757 "reset tree: [$inst getName]/[[$iterm getMTerm] getName] behind $sync is no reset pin"
         }
         set box [$inst getBBox]
         lappend sinks [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] $iterm]

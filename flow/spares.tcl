@@ -23,7 +23,7 @@ set group_cells {
   mux2_0  sg13g2_mux2_1   {A0 hi A1 hi S hi}
 }
 
-# The flop is clocked by clk_core and held in reset never, with its data
+# The flop is clocked by clk_core and never held in reset, with its data
 # and scan pins low. It stays off the scan chains.
 set flop_cell {flop_0 sg13g2_sdfrbpq_1 {D flop SCD flop SCE flop RESET_B hi}}
 

@@ -148,8 +148,8 @@ read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 
-# The release is the rising edge at each reset pin. Pins of other kinds
-# (none in this design) are counted but not timed.
+# The release is the rising edge at each reset pin. A pin of another kind
+# is not timed, and fails the check.
 proc release_timing { pins } {
   set arrivals {}
   set recovery 1e30
@@ -183,6 +183,8 @@ dict for {sync figures} $resets {
     set verdict PASS
     if { $high > $max_levels } { set verdict "FAIL levels $high > $max_levels"; set failed 1 }
     if { $inverted > 0 } { set verdict "FAIL $inverted pins inverted"; set failed 1 }
+    if { $timed < $sinks } { set verdict "FAIL [expr { $sinks - $timed }] pins not reset pins"; set failed 1 }
+    if { min($recovery, $removal) < 0 } { set verdict "FAIL negative slack"; set failed 1 }
     puts $report [format "%-12s %-5s %6d %8d %9d %8.0f %3d-%-2d %6d %9.3f %9.3f %9.3f %9.3f %9.3f  %s" \
       $sync $corner $sinks $buffers $inverters $area $low $high $widest $first $last [expr { $last - $first }] \
       $recovery $removal $verdict]
