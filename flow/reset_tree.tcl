@@ -194,3 +194,6 @@ proc reset_tree { sync prefix } {
 
 reset_tree u_core_reset rst_core
 reset_tree u_apb_reset  rst_apb
+
+# new cells have no supply until the rules are applied again
+global_connect

@@ -171,6 +171,7 @@ foreach point $points {
 # tree builder must connect their clock pins, which a kept cell refuses.
 set_dont_touch [get_cells [lmap inst [concat $combinational $ties] { $inst getName }]]
 set_dont_touch [get_nets $tie_nets]
+global_connect
 
 foreach inst [concat $combinational $flops $ties] {
   set master [$inst getMaster]

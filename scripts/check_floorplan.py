@@ -430,7 +430,9 @@ def check_scan(report, layout, lef):
                     ports += more_ports
         return found, ports
 
-    flops = {n for n, c in comps.items() if c["master"].startswith("sg13g2_sdf")}
+    # Spare flops stay off the chains and off scan_en until an ECO takes one
+    flops = {n for n, c in comps.items()
+             if c["master"].startswith("sg13g2_sdf") and not re.match(r"spare_\d+_\d+_", n)}
     sync_first = {}
     for name in flops:
         match = re.fullmatch(r"(.*)[./]first(_reg)?([$\[].*)?", name)
