@@ -66,23 +66,23 @@ clock edge at the port, on the extracted parasitics of each layout.
    * - First and last arrival (ns)
      - 2.603, 7.160
      - 1.124, 2.974
-     - 2.790, 3.368
-     - 1.232, 1.457
+     - 2.781, 3.266
+     - 1.229, 1.438
    * - Spread (ns)
      - 4.557
      - 1.850
-     - 0.578
-     - 0.225
+     - 0.485
+     - 0.208
    * - Recovery slack (ns)
      - +2.138
      - +5.896
-     - +5.755
+     - +5.860
      - +7.372
    * - Removal slack (ns)
      - +1.325
      - +0.496
-     - +1.626
-     - +0.643
+     - +1.622
+     - +0.634
 
 The following table gives the cells of each level of the core tree, level 1
 being next to the multiplexer. The final layout holds exactly the cells
@@ -137,18 +137,18 @@ at 2 to 8 levels, so it now gets its own tree too.
    * - Spread (ns)
      - 1.184
      - 0.475
-     - 0.147
-     - 0.063
+     - 0.143
+     - 0.062
    * - Recovery slack (ns)
      - +17.146
      - +18.488
-     - +17.632
+     - +17.638
      - +18.704
    * - Removal slack (ns)
      - +0.874
      - +0.324
-     - +1.287
-     - +0.465
+     - +1.283
+     - +0.464
 
 The following table gives the layout as a whole, from partial sign-off
 runs on the final layout.
@@ -162,47 +162,57 @@ runs on the final layout.
      - New
    * - Setup slack, slow corner (ns)
      - +0.631
-     - +0.601
+     - +0.753
    * - Hold slack, fast corner (ns)
      - +0.120
-     - +0.129
+     - +0.137
    * - Cell area (um2)
      - 616,390
-     - 617,061
+     - 617,812
    * - Spare cells and their tie cells (um2)
      - 
      - 4,393
    * - Buffers and inverters, all kinds
      - 13,309
-     - 12,977
+     - 12,987
    * - Clock skew at the registers (ns)
      - 0.131
-     - 0.154
+     - 0.170
    * - Power in the virus window, clock power (mW)
      - 59.97, 10.17
-     - 60.16, 10.31
+     - 60.14, 10.31
 
 The bank holds 299 cells (80 NAND2, 80 NOR2, 40 inverters, 40 A21OI, 40
 MUX2 and 19 scan flops) and 99 tie cells, at a pitch of 184 um. Without it
-the cell area would be 612,668 um2. The target of 610,805 um2 with spares
+the cell area would be 613,419 um2. The target of 610,805 um2 with spares
 is not reached by these changes alone.
 
 3 Checks
 ========
 
+The first layout with the core tree alone left the APB reset at 2 to 8
+levels, so the APB reset now gets its own tree. In the next, the placed
+layout's grid check found the 2,150 supply pins of the new cells on no
+net, because the cells were made after the supply rules had been applied.
+Both scripts now apply them again, and the figures above are those of the
+layout built so.
+
 The sign-off checks placement, routing, corners, parasitics, slack,
 clocks, electrical, sdc, constrained, exceptions, structure, crossings,
-equiv, rtl, gatesim, power, antenna, grid and macros passed on the final
-layout, with no entry added for the spares. ``make own-checks`` passed 8
-of 8, the scan shift with the spare flops off the chains among them.
-``make reset-tree`` failed as it must on R10's layout (36 levels), on a DEF
-cut short and with a core period of 2.5 ns (recovery -0.445 ns).
+equiv, rtl, gatesim, power, antenna, grid and macros passed in one run on
+the final layout, with no entry added for the spares. The steps of CI from
+placement on (equivalence of the placed netlist, the early sign-off, the
+placed layout's checks and the floorplan check) passed, and ``make
+own-checks`` passed 8 of 8, the scan shift with the spare flops off the
+chains among them. ``make reset-tree`` failed as it must on R10's layout
+(36 levels), on a DEF cut short and with a core period of 2.5 ns (recovery
+-0.445 ns).
 
 The spare bank draws 0.094 mW in the virus window, nearly all of it in the
 19 flops' clock pins. The spare flops' clock arrivals at the slow corner
-(1.05 to 1.14 ns) lie inside those of the other core registers (0.87 to
-1.18 ns), so the 23 ps rise of the clock skew figure does not come from
-their places, and it was not traced further.
+(1.05 to 1.16 ns) lie inside those of the other core registers (0.87 to
+1.20 ns), so the 39 ps rise of the clock skew figure does not come from
+their places. It was not traced further.
 
 DRC, LVS, the static drop and the testbench on the RTL were not run. The
 RTL is unchanged.
