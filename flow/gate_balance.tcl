@@ -49,19 +49,31 @@ proc gated_sinks {gate} {
   return $sinks
 }
 
-# The SRAM whose output a register captures, through buffers only
+# The SRAM whose output a register captures, through at most four small
+# cells (buffers, the enable multiplexer of a register that keeps one)
 proc captured_macro {register} {
-  set pin [pin_named $register D]
-  for {set step 0} {$step < 4} {incr step} {
-    set driver [net_driver $pin]
-    if {[llength $driver] != 1} { return "" }
-    set instance [get_property $driver instance]
-    if {$instance eq ""} { return "" }
-    if {[get_property $instance is_memory] || [get_property $instance is_macro]} { return $instance }
-    if {![is_repeater $instance]} { return "" }
-    set pin [lindex [input_pins $instance] 0]
+  set found {}
+  set frontier [list [pin_named $register D]]
+  for {set step 0} {$step < 4 && [llength $frontier]} {incr step} {
+    set next {}
+    foreach pin $frontier {
+      set driver [net_driver $pin]
+      if {[llength $driver] != 1} continue
+      set instance [get_property $driver instance]
+      if {$instance eq ""} continue
+      if {[get_property $instance is_memory] || [get_property $instance is_macro]} {
+        lappend found [get_full_name $instance]
+        continue
+      }
+      set inputs [input_pins $instance]
+      if {[get_property $instance is_sequential] || [llength $inputs] > 4} continue
+      lappend next {*}$inputs
+    }
+    set frontier $next
   }
-  return ""
+  set found [lsort -unique $found]
+  if {[llength $found] != 1} { return "" }
+  get_cells [lindex $found 0]
 }
 
 # Arrivals at the first corner (slow) where the session has several
@@ -205,6 +217,96 @@ foreach gate $gates {
   }
 }
 puts "gate_balance: $moved gates moved onto their SRAMs' branches"
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins
+# ---------------------------------------------------------------------------
+
+# The SRAM read paths are the worst of the block, and the tree builder may
+# clock an SRAM later than the registers that capture its data. Each SRAM
+# clock pin that comes later than the mean arrival at those registers climbs
+# its own branch, one ancestor net at a time, until it is no later. Its
+# input paths have nanoseconds of setup to spare, and their hold gains.
+proc capturing_clock_pins {macro} {
+  set clock_pins {}
+  set frontier [output_pins $macro]
+  for {set step 0} {$step < 5 && [llength $frontier]} {incr step} {
+    set next {}
+    foreach driver $frontier {
+      foreach load [net_loads $driver] {
+        set instance [get_property $load instance]
+        if {[get_property $instance is_memory] || [get_property $instance is_clock_gate]} continue
+        if {[get_property $instance is_sequential]} {
+          if {[string match */D [get_full_name $load]]} { lappend clock_pins [pin_named $instance CLK] }
+          continue
+        }
+        if {[llength [input_pins $instance]] > 4} continue
+        lappend next {*}[output_pins $instance]
+      }
+    }
+    set frontier [lsort -unique $next]
+  }
+  lsort -unique $clock_pins
+}
+
+set climbed 0
+set memories [lmap cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_memory]} continue
+  set cell
+}]
+foreach macro $memories {
+  set captures [capturing_clock_pins $macro]
+  if {![llength $captures]} continue
+  set target [mean_arrival $captures]
+
+  # Clock pins on one net move together
+  set groups {}
+  foreach pin [get_pins -of_objects $macro] {
+    if {![string match *_CLK [get_full_name $pin]]} continue
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {start_name pins} $groups {
+    set start [get_nets $start_name]
+    set net $start
+    set level 0
+    while {[arrival [lindex $pins 0]] > $target} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} break
+      set instance [get_property $driver instance]
+      if {$instance eq "" || ![is_repeater $instance]} break
+      set upper [get_nets -quiet -of_objects [lindex [input_pins $instance] 0]]
+      if {$upper eq ""} break
+      foreach pin $pins {
+        disconnect_pin $net $pin
+        connect_pin $upper $pin
+      }
+      estimate_parasitics -placement
+      set net $upper
+      incr level
+    }
+    if {$level == 0} continue
+    incr climbed
+    puts [format "gate_balance: %s joins %s, %d levels up, %.3f ns against %.3f ns at its capture registers" \
+            [join [lmap pin $pins { get_full_name $pin }] ", "] [get_full_name $net] $level \
+            [arrival [lindex $pins 0]] $target]
+
+    # Dangling branch
+    set old_net $start
+    while {[llength [net_loads_of $old_net]] == 0} {
+      set drivers [get_pins -quiet -of_objects $old_net -filter "direction == output"]
+      if {[llength $drivers] != 1} break
+      set driver [get_property $drivers instance]
+      if {![is_repeater $driver] || ![string match clk* [get_full_name $driver]]} break
+      set upstream [get_nets -quiet -of_objects [lindex [input_pins $driver] 0]]
+      puts "gate_balance: removes [get_full_name $driver], which drove nothing else"
+      delete_instance $driver
+      delete_net $old_net
+      if {$upstream eq ""} break
+      set old_net $upstream
+    }
+  }
+}
+puts "gate_balance: $climbed SRAM clock nets moved up their branches"
 
 # ---------------------------------------------------------------------------
 # Gated against free branches

@@ -102,33 +102,41 @@ proc reset_tree { sync prefix } {
     utl::error FLW 756 "reset tree: [$root_driver getName] behind $sync is not selected by test_mode"
   }
 
-  # sinks: every buffer of the cone goes, so that each sink can be taken
-  # straight from the root. An inverter would need its polarity kept.
+  # sinks: every buffer and inverter of the cone goes, so that each reset
+  # pin can be taken straight from the root. Other loads are the clock-gate
+  # enables, which are open in reset; they are kept with their polarity.
   set sinks {}
+  set logic {0 {} 1 {}}
   set old_buffers {}
   set old_nets {}
-  set front [list $root]
+  set front [list [list $root 0]]
   while { [llength $front] > 0 } {
     set next {}
-    foreach net $front {
+    foreach item $front {
+      lassign $item net inverted
       foreach iterm [$net getITerms] {
         if { ![$iterm isInputSignal] } { continue }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if { [regexp {^sg13g2_(inv|dlygate)} $master] } {
+        if { [regexp {^sg13g2_dlygate} $master] } {
           utl::error FLW 753 "reset tree: [$inst getName] ($master) behind $sync"
         }
-        if { [regexp {^sg13g2_buf} $master] } {
+        if { [regexp {^sg13g2_(buf|inv)_} $master kind] } {
           lappend old_buffers $inst
-          set out [[$inst findITerm X] getNet]
-          if { $out ne "NULL" } { lappend next $out; lappend old_nets $out }
+          set out [[$inst findITerm [expr { [string match *inv* $master] ? "Y" : "X" }]] getNet]
+          set flip [expr { [string match *inv* $master] ? !$inverted : $inverted }]
+          if { $out ne "NULL" } { lappend next [list $out $flip]; lappend old_nets $out }
           continue
         }
-        if { [[$iterm getMTerm] getName] ne "RESET_B" } {
-          utl::error FLW 757 "reset tree: [$inst getName]/[[$iterm getMTerm] getName] behind $sync is no reset pin"
+        if { [[$iterm getMTerm] getName] eq "RESET_B" } {
+          if { $inverted } {
+            utl::error FLW 757 "reset tree: [$inst getName]/RESET_B behind $sync takes the reset inverted"
+          }
+          set box [$inst getBBox]
+          lappend sinks [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] $iterm]
+        } else {
+          dict lappend logic $inverted $iterm
         }
-        set box [$inst getBBox]
-        lappend sinks [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] $iterm]
       }
     }
     set front $next
@@ -137,6 +145,7 @@ proc reset_tree { sync prefix } {
   foreach net [concat [list $root] $old_nets] { $net setDoNotTouch 0 }
   foreach inst $old_buffers { $inst setDoNotTouch 0 }
   foreach sink $sinks { [lindex $sink 2] disconnect }
+  dict for {inverted iterms} $logic { foreach iterm $iterms { $iterm disconnect } }
   foreach inst $old_buffers { odb::dbInst_destroy $inst }
   foreach net $old_nets { odb::dbNet_destroy $net }
   utl::info FLW 754 "reset tree: [llength $sinks] sinks behind [$root getName], [llength $old_buffers] buffers removed"
@@ -174,6 +183,22 @@ proc reset_tree { sync prefix } {
   set top [reset_buffer $cell "${prefix}_L1_0" $x $y [lmap item $items { lindex $item 2 }]]
   [$top findITerm A] connect $root
   lappend cells $top
+
+  # Gate enables hang on a cell of their own beside the multiplexer, true or
+  # inverted, which the placement repair may buffer like any other net
+  dict for {inverted iterms} $logic {
+    if { [llength $iterms] == 0 } { continue }
+    set name [expr { $inverted ? "${prefix}_enable_inv" : "${prefix}_enable_buf" }]
+    set cell [expr { $inverted ? "sg13g2_inv_2" : "sg13g2_buf_2" }]
+    set net [odb::dbNet_create $block "${name}_n"]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm [expr { $inverted ? "Y" : "X" }]] connect $net
+    [$inst findITerm A] connect $root
+    foreach iterm $iterms { $iterm connect $net }
+    utl::info FLW 759 "reset tree: [llength $iterms] enable pins behind $sync on $name"
+  }
 
   # The repairs after placement, after the tree and on the routed layout
   # neither resize, remove nor rebuffer what is marked here
