@@ -88,6 +88,8 @@ if { $fault_chain > 0 } {
 # Structure
 # ---------------------------------------------------------------------------
 
+# Pins other than RESET_B are clock-gate enables, which are open in reset.
+# They are counted apart and take no part in levels or release timing.
 proc walk_tree { root } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set buffers 0
@@ -95,6 +97,7 @@ proc walk_tree { root } {
   set area 0.0
   set widest 0
   set sinks {}
+  set logic 0
   set front [list $root 0 0]
   while { [llength $front] > 0 } {
     set next {}
@@ -116,27 +119,29 @@ proc walk_tree { root } {
           }
           set out [output_of $inst]
           if { $out ne "NULL" } { lappend next $out [expr { $level + 1 }] $polarity }
+        } elseif { [[$iterm getMTerm] getName] eq "RESET_B" } {
+          lappend sinks [list "[$inst getName]/RESET_B" $level $inverted]
         } else {
-          lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" $level $inverted]
+          incr logic
         }
       }
       set widest [expr { max($widest, $loads) }]
     }
     set front $next
   }
-  return [list $buffers $inverters $area $widest $sinks]
+  return [list $buffers $inverters $area $widest $sinks $logic]
 }
 
 set resets {}
 foreach sync $::env(RESETS) {
   set root [reset_root $sync]
-  lassign [walk_tree $root] buffers inverters area widest sinks
+  lassign [walk_tree $root] buffers inverters area widest sinks logic
   if { [llength $sinks] == 0 } { error "$sync: the reset reaches no pin" }
   set levels [lmap sink $sinks { lindex $sink 1 }]
   set pins [lmap sink $sinks { lindex $sink 0 }]
   set inverted [llength [lsearch -all -exact -index 2 $sinks 1]]
   dict set resets $sync [dict create root [$root getName] buffers $buffers inverters $inverters area $area \
-    widest $widest sinks [llength $sinks] inverted $inverted pins $pins \
+    widest $widest sinks [llength $sinks] logic $logic inverted $inverted pins $pins \
     low [tcl::mathfunc::min {*}$levels] high [tcl::mathfunc::max {*}$levels]]
 }
 
@@ -175,8 +180,8 @@ proc release_timing { pins } {
 
 set report [open $::env(REPORT_FILE) w]
 set failed 0
-puts $report [format "%-12s %-5s %6s %8s %9s %8s %6s %6s %9s %9s %9s %9s %9s  %s" \
-  reset corner sinks buffers inverters area_um2 levels fanout first_ns last_ns spread_ns recovery removal verdict]
+puts $report [format "%-12s %-5s %6s %7s %8s %9s %8s %6s %6s %9s %9s %9s %9s %9s  %s" \
+  reset corner sinks enables buffers inverters area_um2 levels fanout first_ns last_ns spread_ns recovery removal verdict]
 dict for {sync figures} $resets {
   dict with figures {
     lassign [release_timing $pins] timed first last recovery removal
@@ -185,8 +190,8 @@ dict for {sync figures} $resets {
     if { $inverted > 0 } { set verdict "FAIL $inverted pins inverted"; set failed 1 }
     if { $timed < $sinks } { set verdict "FAIL [expr { $sinks - $timed }] pins not reset pins"; set failed 1 }
     if { min($recovery, $removal) < 0 } { set verdict "FAIL negative slack"; set failed 1 }
-    puts $report [format "%-12s %-5s %6d %8d %9d %8.0f %3d-%-2d %6d %9.3f %9.3f %9.3f %9.3f %9.3f  %s" \
-      $sync $corner $sinks $buffers $inverters $area $low $high $widest $first $last [expr { $last - $first }] \
+    puts $report [format "%-12s %-5s %6d %7d %8d %9d %8.0f %3d-%-2d %6d %9.3f %9.3f %9.3f %9.3f %9.3f  %s" \
+      $sync $corner $sinks $logic $buffers $inverters $area $low $high $widest $first $last [expr { $last - $first }] \
       $recovery $removal $verdict]
   }
 }
