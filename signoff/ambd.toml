@@ -204,3 +204,45 @@ max    = 2123.05
 figure = "core_height_um"
 min    = 1326.77
 max    = 1326.79
+
+# ---------------------------------------------------------------------------
+# Low-power revision 2.0
+# ---------------------------------------------------------------------------
+
+# Setup at the slow corner in the functional and memory-test modes, with
+# margin kept over the bar for the SRAM read paths
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.50
+
+[[goal]]
+figure = "setup_slack_mbist_slow_1p08V_125C_ns"
+min    = 0.50
+
+# Hold at the fast corner in every mode
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min    = 0.08
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min    = 0.08
+
+[[goal]]
+figure = "hold_slack_mbist_fast_1p32V_m40C_ns"
+min    = 0.08
+
+# Power-virus window power, no higher than release 1.1's
+[[goal]]
+figure = "power_mw"
+max    = 60.0
+
+# Cell area with the spare cells, no larger than the layout of run R8
+[[goal]]
+figure = "cell_area_um2"
+max    = 610805
+
+# Skew of the core clock's registers
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.15
