@@ -31,12 +31,11 @@ power-spef: $(LAYOUT_IF_MISSING)
 # Window check, engine and summary on the activity file as it stands
 power-idle-report: power-spef
 	@mkdir -p $(POWER_DIR)
-	rm -f $(addprefix $(POWER_DIR)/,activity.json toggles.tsv origins.txt power.rpt instances.rpt summary.txt)
+	rm -f $(addprefix $(POWER_DIR)/,activity.json origins.txt power.rpt instances.rpt summary.txt)
 	$(POWER_SCRIPT) activity --log $(IDLE_LOG) --vcd $(IDLE_VCD) --scope $(POWER_SCOPE) --sdc $(POWER_SDC) \
 	  --out $(POWER_DIR)/activity.json
 	LIBS="$(POWER_LIBS)" LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(POWER_SPEF) \
-	  MODE_SDC=$(POWER_SDC) VCD_SCOPE=$(POWER_SCOPE) VCD_FILE=$(IDLE_VCD) PIN_TOGGLES=$(POWER_DIR)/toggles.tsv \
-	  POWER_OUT=$(POWER_DIR) \
+	  MODE_SDC=$(POWER_SDC) VCD_SCOPE=$(POWER_SCOPE) VCD_FILE=$(IDLE_VCD) POWER_OUT=$(POWER_DIR) \
 	  $(OPENROAD) -threads 4 -exit -no_init scripts/power_idle.tcl > $(POWER_DIR)/power.log 2>&1 \
 	  || { tail -20 $(POWER_DIR)/power.log; exit 1; }
 	$(POWER_SCRIPT) summary --dir $(POWER_DIR) --def $(FINAL_DEF) --vcd $(IDLE_VCD) --out $(POWER_DIR)/summary.txt

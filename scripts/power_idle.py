@@ -241,8 +241,6 @@ def check_activity(args):
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     write(out, json.dumps(activity))
-    lines = [f"{span:.6f}"] + [f"{pin}\t{count}" for pin, count in sorted(activity["toggles"].items())]
-    write(out.with_name("toggles.tsv"), "\n".join(lines) + "\n")
     print(f"power_idle.py: window {start:.3f} to {end:.3f} ns, {activity['changes']} value changes "
           f"on {len(activity['toggles'])} cell signals in {args.vcd}")
 
@@ -345,12 +343,9 @@ def judge_annotation(pins, listed, activity):
     clock_differs = []
     unknown_toggling = 0
     other = defaultdict(int)
-    from_file = pins - len(listed)
     for origin, _, pin in listed:
         seen = toggles.get(pin)
-        if origin == "user":
-            from_file += 1
-        elif origin == "clock":
+        if origin == "clock":
             if seen is not None and any(abs(seen - rate) <= CLOCK_TOLERANCE * rate for rate in rates):
                 clock_matched += 1
             else:
@@ -359,6 +354,7 @@ def judge_annotation(pins, listed, activity):
             other[origin] += 1
             if origin == "unknown" and seen:
                 unknown_toggling += 1
+    from_file = pins - len(listed)
     return {"pins": pins, "from_file": from_file, "clock_matched": clock_matched,
             "clock_differs": clock_differs, "other": dict(other), "unknown_toggling": unknown_toggling,
             "annotated": from_file + clock_matched}
@@ -418,7 +414,7 @@ def summary(args):
     annotation = judge_annotation(pins, listed, activity)
     share = annotation["annotated"] / pins
     clock_cells = {pin.rsplit("/", 1)[0] for origin, direction, pin in listed
-                   if origin in ("clock", "user") and direction == "output"}
+                   if origin == "clock" and direction == "output"}
     units = unit_powers(args.def_path, powers, clock_cells)
 
     span = activity["span_ns"]
@@ -436,7 +432,7 @@ def summary(args):
         f"value changes    {activity['changes']}",
         f"annotated pins   {annotation['annotated']} of {pins} ({100.0 * share:.2f}%, limit "
         f"{100.0 * args.min_share:.0f}%)",
-        f"  from the file  {annotation['from_file']}, clock-network pins among them set from the file's toggles",
+        f"  from the file  {annotation['from_file']}",
         f"  clock pins     {annotation['clock_matched']}, taken at their SDC clock, which equals the file's rate",
     ]
     for origin, count in sorted(annotation["other"].items()):
