@@ -108,6 +108,9 @@ puts "gate_balance: [llength $gates] clock gates"
 
 estimate_parasitics -placement
 set tolerance [expr {$::env(GATE_BALANCE_PS) / 1000.0}]
+
+# Liberty's fanout limit, which binds clock nets too
+set fanout_limit 8
 set delay_cell $::env(GATE_DELAY_CELL)
 
 proc arrival {pin} {
@@ -182,20 +185,21 @@ foreach gate $gates {
 
   # The wire to a higher net comes on top, so the gate climbs on while its
   # registers stay later than the free ones by more than the tolerance
+  # A net that already drives the fanout limit is passed over.
   set old_net [get_nets -of_objects $gate_clock]
   set start_net $old_net
-  while 1 {
-    set chosen [lindex $ancestors $level 0]
-    if {[get_full_name $old_net] ne [get_full_name $chosen]} {
-      disconnect_pin $old_net $gate_clock
-      connect_pin $chosen $gate_clock
-      estimate_parasitics -placement
-    }
-    set apart [expr {[mean_arrival $sinks] - $free($clock)}]
-    if {$apart <= $tolerance || $level == [llength $ancestors] - 1} break
-    set old_net $chosen
-    incr level
+  set chosen $old_net
+  for {} {$level < [llength $ancestors]} {incr level} {
+    set candidate [lindex $ancestors $level 0]
+    if {[get_full_name $candidate] eq [get_full_name $chosen]} continue
+    if {[llength [net_loads_of $candidate]] >= $fanout_limit} continue
+    disconnect_pin $chosen $gate_clock
+    connect_pin $candidate $gate_clock
+    estimate_parasitics -placement
+    set chosen $candidate
+    if {[mean_arrival $sinks] - $free($clock) <= $tolerance} break
   }
+  set apart [expr {[mean_arrival $sinks] - $free($clock)}]
   set old_net $start_net
   if {[get_full_name $old_net] eq [get_full_name $chosen]} continue
   incr moved
@@ -276,6 +280,7 @@ foreach macro $memories {
       if {$instance eq "" || ![is_repeater $instance]} break
       set upper [get_nets -quiet -of_objects [lindex [input_pins $instance] 0]]
       if {$upper eq ""} break
+      if {[llength [net_loads_of $upper]] + [llength $pins] > $fanout_limit} break
       foreach pin $pins {
         disconnect_pin $net $pin
         connect_pin $upper $pin
