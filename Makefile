@@ -7,7 +7,7 @@ PYTHON  ?= python3
 BUILD   := build
 SIGNOFF := signoff run signoff/ambd.toml
 
-.PHONY: all tables cases test-model bench mutants prove-origin early place-checks ci signoff ir-map handoff-all clean
+.PHONY: all tables cases test-model bench mutants prove-origin early place-checks ci signoff release ir-map handoff-all clean
 
 all: final
 
@@ -67,6 +67,11 @@ ci:
 # The whole sign-off, then the project's own checks that it does not make
 signoff: final
 	$(SIGNOFF) --out $(BUILD)/signoff/ambd
+	$(MAKE) own-checks
+
+# The same at the release bars, under which no item may be open
+release: final
+	$(SIGNOFF) --release --out $(BUILD)/signoff/ambd
 	$(MAKE) own-checks
 
 # The mutant at ambd_traceback.sv:78 loads origin in every cycle but the

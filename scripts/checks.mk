@@ -14,7 +14,7 @@ GDS_IF_MISSING = $(if $(wildcard $(TM2_GDS)),,$(TM2_GDS))
 TM2_CHECK = $(PYTHON_EXE) scripts/check_tm2.py
 
 OWN_CHECKS = check-scan check-scan-fault check-xprop check-xprop-fault check-tm2 check-tm2-fault \
-             reset-tree reset-tree-fault
+             reset-tree reset-tree-fault power-idle power-idle-fault
 
 .PHONY: check-tm2 check-tm2-fault reset-tree reset-tree-fault own-checks
 

@@ -15,6 +15,9 @@ POWER_SDC    = constraints/ambd_func.sdc
 POWER_SCOPE  = ambd_idle_tb/dut
 POWER_SCRIPT = $(PYTHON) scripts/power_idle.py
 
+# A third of release 1.1's idle power, 33.513 mW by this script (run R12)
+IDLE_TARGET_MW ?= 11.171
+
 .PHONY: power-idle power-idle-report power-idle-fault power-spef
 
 power-idle: power-idle-sim
@@ -38,7 +41,8 @@ power-idle-report: power-spef
 	  MODE_SDC=$(POWER_SDC) VCD_SCOPE=$(POWER_SCOPE) VCD_FILE=$(IDLE_VCD) POWER_OUT=$(POWER_DIR) \
 	  $(OPENROAD) -threads 4 -exit -no_init scripts/power_idle.tcl > $(POWER_DIR)/power.log 2>&1 \
 	  || { tail -20 $(POWER_DIR)/power.log; exit 1; }
-	$(POWER_SCRIPT) summary --dir $(POWER_DIR) --def $(FINAL_DEF) --vcd $(IDLE_VCD) --out $(POWER_DIR)/summary.txt
+	$(POWER_SCRIPT) summary --dir $(POWER_DIR) --def $(FINAL_DEF) --vcd $(IDLE_VCD) \
+	  --max-mw $(IDLE_TARGET_MW) --out $(POWER_DIR)/summary.txt
 
 # ---------------------------------------------------------------------------
 # Bad activity files

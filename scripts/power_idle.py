@@ -470,6 +470,9 @@ def summary(args):
         verdict = "FAIL"
         lines += ["", f"FAIL: {len(annotation['clock_differs'])} clock pins toggle in the file at a rate other "
                   "than their clock's, first " + annotation["clock_differs"][0]]
+    if args.max_mw is not None and total > args.max_mw:
+        verdict = "FAIL"
+        lines += ["", f"FAIL: {total:.3f} mW idle, above the target of {args.max_mw:.3f} mW"]
     lines += ["", f"POWER IDLE {verdict}: {total:.3f} mW"]
 
     text = "\n".join(lines) + "\n"
@@ -496,6 +499,7 @@ def main():
     step.add_argument("--figures", default="runs/signoff.csv", help="figure file holding power_mw")
     step.add_argument("--report", help="sign-off report.json to take power_mw from instead")
     step.add_argument("--min-share", type=float, default=0.95)
+    step.add_argument("--max-mw", type=float, help="idle power target in mW")
     step.add_argument("--out", required=True)
 
     args = parser.parse_args()
