@@ -121,6 +121,7 @@ export CLOCK_TILE_LIMIT = 4
 # get delay cells ahead of their gate (flow/gate_balance.tcl)
 export GATE_BALANCE_PS  = 30
 export GATE_DELAY_CELL  = sg13g2_buf_1
+export GATE_CLIMB_LEVELS = 3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(AMBD_DIR)/flow/post_cts.tcl
 

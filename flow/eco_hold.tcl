@@ -36,8 +36,9 @@ foreach inst [$block getInsts] {
 # global route read the deep sort paths of the best-4 unit up to 0.9 ns low,
 # so only here can spare slack be told from false misses. The nets of the
 # resized cells are routed again below, which cost a sort path 0.17 ns with a
-# margin of 0.6 ns, so the margin is 0.8 ns.
-repair_timing -recover_power 100 -setup_margin 0.8 -match_cell_footprint -verbose
+# margin of 0.6 ns, and a best-4 path of the gated layout 0.15 ns with a
+# margin of 0.8 ns, so the margin is 1.0 ns.
+repair_timing -recover_power 100 -setup_margin 1.0 -match_cell_footprint -verbose
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0 \
   -max_buffer_percent 5 -verbose

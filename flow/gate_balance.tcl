@@ -146,8 +146,10 @@ puts [format "gate_balance: free registers at %.3f ns (clk_core), %.3f ns (clk_a
 # behind it would make these registers later than the free ones by their
 # own delay, so the gate joins the ancestor of that leaf net whose arrival
 # leaves the registers nearest the free mean without being later, and climbs
-# on while the wire to it leaves them later by more than the tolerance. The
-# branch it left is removed where nothing else hangs on it.
+# on while the wire to it leaves them later by more than the tolerance, at
+# most GATE_CLIMB_LEVELS above the leaf. Higher up, the long wires from the
+# trunk to gates beside the SRAMs slowed the whole tree. The branch it left
+# is removed where nothing else hangs on it.
 set moved 0
 foreach gate $gates {
   set sinks [gated_sinks $gate]
@@ -182,6 +184,7 @@ foreach gate $gates {
   if {![llength $ancestors]} { error "the clock pin of [get_full_name $macro] has no buffer ahead of it" }
   set level 0
   while {$level < [llength $ancestors] - 1 && [lindex $ancestors $level 1] > $target} { incr level }
+  set level [expr {min($level, $::env(GATE_CLIMB_LEVELS))}]
 
   # The wire to a higher net comes on top, so the gate climbs on while its
   # registers stay later than the free ones by more than the tolerance
@@ -189,7 +192,7 @@ foreach gate $gates {
   set old_net [get_nets -of_objects $gate_clock]
   set start_net $old_net
   set chosen $old_net
-  for {} {$level < [llength $ancestors]} {incr level} {
+  for {} {$level < min([llength $ancestors], $::env(GATE_CLIMB_LEVELS) + 1)} {incr level} {
     set candidate [lindex $ancestors $level 0]
     if {[get_full_name $candidate] eq [get_full_name $chosen]} continue
     if {[llength [net_loads_of $candidate]] >= $fanout_limit} continue
