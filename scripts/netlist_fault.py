@@ -11,7 +11,7 @@ from pathlib import Path
 
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
-OUTPUT_PINS = ("X", "Y", "Q")
+OUTPUT_PINS = ("X", "Y", "Q", "GCLK")
 
 
 def plain(name):
@@ -72,9 +72,26 @@ def tie_reset(text, instances, args):
             edits = []
             set_pin(text, instance, "RESET_B", "1'b1", edits)
             print(f"{args.port}: reset of {name} tied high")
+            if args.shut_gate:
+                shut_gate(text, instances, drivers, instance, edits)
             return edits
         net = instance["pins"]["A"]
     sys.exit(f"no flop found behind {args.port}")
+
+
+# A clock gate that is open in reset would load the flop with a known value,
+# so the gate ahead of it is held shut as well
+def shut_gate(text, instances, drivers, flop, edits):
+    net = flop["pins"]["CLK"]
+    for _ in range(16):
+        name = drivers[net]
+        instance = instances[name]
+        if instance["master"].startswith("sg13g2_slgcp"):
+            set_pin(text, instance, "GATE", "1'b0", edits)
+            print(f"clock gate {name} ahead of it held shut")
+            return
+        net = instance["pins"]["A"]
+    sys.exit("no clock gate found ahead of the flop")
 
 
 # ---------------------------------------------------------------------------
@@ -95,6 +112,7 @@ def main():
 
     tie = faults.add_parser("tie-reset", help="tie off the reset of the flop behind a port")
     tie.add_argument("--port", required=True)
+    tie.add_argument("--shut-gate", action="store_true", help="also hold the clock gate ahead of the flop shut")
 
     args = parser.parse_args()
     text = Path(args.netlist).read_text()
