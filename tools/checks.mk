@@ -77,12 +77,13 @@ check-xprop: $(LAYOUT_IF_MISSING)
 	  2>&1 | tee $(CHECK_DIR)/xprop/rtl.log; test $${PIPESTATUS[0]} -eq 0
 	@grep -q '^XPROP PASS' $(CHECK_DIR)/xprop/rtl.log
 
-# A copy of the netlist whose apb_pslverr flop never resets must fail. The
-# flop holds while apb_psel is 0, so its X stays.
+# A copy of the netlist whose apb_pslverr flop never resets, behind a clock
+# gate held shut, must fail. The gate is open in reset in the design, so
+# the flop alone would load a known value there.
 check-xprop-fault: $(LAYOUT_IF_MISSING)
 	@mkdir -p $(CHECK_DIR)/xprop $(CHECK_SCRATCH)
 	python3 scripts/netlist_fault.py --netlist $(CHECK_NETLIST) --out $(CHECK_SCRATCH)/xprop_fault.v \
-	  tie-reset --port apb_pslverr
+	  tie-reset --port apb_pslverr --shut-gate
 	@if $(POPPY_SIM) --top ambd_xprop_tb tests/xprop/ambd_xprop_tb.sv $(CHECK_SCRATCH)/xprop_fault.v \
 	    $(SIM_MODELS) > $(CHECK_DIR)/xprop/fault.log 2>&1; then \
 	  echo "check-xprop-fault: the unreset flop passed the check"; exit 1; \
