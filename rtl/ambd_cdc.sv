@@ -291,14 +291,19 @@ module ambd_cdc (
   hold_gate_open : assert property (@(posedge clk_apb) disable iff (!rst_apb_n)
     cfg_req_apb && !cfg_ack_apb |-> u_hold_gate.enable);
 
+  // The gates are open in reset. disable iff reads the reset's present
+  // value, which is already high at the release edge while the enable is
+  // sampled before it, so the shut checks start one cycle later.
   hold_gate_idle : assert property (@(posedge clk_apb) disable iff (!rst_apb_n)
-    cfg_ack_apb || !cfg_req_apb |-> !u_hold_gate.enable);
+    $past(rst_apb_n) && (cfg_ack_apb || !cfg_req_apb)
+    |-> !u_hold_gate.enable);
 
   config_gate_open : assert property (@(posedge clk_core) disable iff (!rst_core_n)
     cfg_req_core && cfg_ack_core |-> u_config_gate.enable);
 
   config_gate_idle : assert property (@(posedge clk_core) disable iff (!rst_core_n)
-    !cfg_req_core || !cfg_ack_core |-> !u_config_gate.enable);
+    $past(rst_core_n) && (!cfg_req_core || !cfg_ack_core)
+    |-> !u_config_gate.enable);
 
   config_gate_once : assert property (@(posedge clk_core) disable iff (!rst_core_n)
     u_config_gate.enable |=> !u_config_gate.enable);
@@ -307,13 +312,15 @@ module ambd_cdc (
     status_req_core && !status_ack_core |-> u_status_hold_gate.enable);
 
   status_hold_gate_idle : assert property (@(posedge clk_core) disable iff (!rst_core_n)
-    status_ack_core || !status_req_core |-> !u_status_hold_gate.enable);
+    $past(rst_core_n) && (status_ack_core || !status_req_core)
+    |-> !u_status_hold_gate.enable);
 
   status_gate_open : assert property (@(posedge clk_apb) disable iff (!rst_apb_n)
     status_req_apb && status_ack_apb |-> u_status_gate.enable);
 
   status_gate_idle : assert property (@(posedge clk_apb) disable iff (!rst_apb_n)
-    !status_req_apb || !status_ack_apb |-> !u_status_gate.enable);
+    $past(rst_apb_n) && (!status_req_apb || !status_ack_apb)
+    |-> !u_status_gate.enable);
 
   status_gate_once : assert property (@(posedge clk_apb) disable iff (!rst_apb_n)
     u_status_gate.enable |=> !u_status_gate.enable);

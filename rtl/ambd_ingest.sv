@@ -564,37 +564,45 @@ module ambd_ingest
     || (closed && !bank_full[closed_bank]) || ((bank_release & bank_full) != 2'b00)
     |-> busy_enable);
 
+  // The gates are open in reset. disable iff reads the reset's present
+  // value, which is already high at the release edge while the enable is
+  // sampled before it, so the shut checks start one cycle later.
   busy_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
-    !in_beat && skid_count == 2'd0 && !wr_en && !closing && !closed
-    && bank_release == 2'b00 |-> !busy_enable);
+    $past(rst_n) && (!in_beat && skid_count == 2'd0 && !wr_en && !closing && !closed
+    && bank_release == 2'b00)
+    |-> !busy_enable);
 
   busy_gate_wait : assert property (@(posedge clk) disable iff (!rst_n)
-    !in_beat && skid_count != 2'd0 && skid_head.opener && bank_busy[fill_bank]
-    && !wr_en && !closing && !closed && bank_release == 2'b00 |-> !busy_enable);
+    $past(rst_n) && (!in_beat && skid_count != 2'd0 && skid_head.opener && bank_busy[fill_bank]
+    && !wr_en && !closing && !closed && bank_release == 2'b00)
+    |-> !busy_enable);
 
   // repeat store, beats 0 to 7 and 40 to 47 of a unit
   held_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
     take && (beat_pos < 6'd8 || beat_pos >= 6'd40) |-> held_enable);
 
   held_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
-    !take || (beat_pos >= 6'd8 && beat_pos < 6'd40) |-> !held_enable);
+    $past(rst_n) && (!take || (beat_pos >= 6'd8 && beat_pos < 6'd40))
+    |-> !held_enable);
 
   // bank write registers, beats 8 to 47
   write_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
     take && beat_pos >= 6'd8 |-> write_enable);
 
   write_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
-    !take || beat_pos < 6'd8 |-> !write_enable);
+    $past(rst_n) && (!take || beat_pos < 6'd8)
+    |-> !write_enable);
 
   // subframe opening
   open_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
     head_go && head.opener |-> open_enable && set_enable[fill_bank]);
 
   open_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
-    !(head_go && head.opener) |-> !open_enable && set_enable == 2'b00);
+    $past(rst_n) && (!(head_go && head.opener))
+    |-> !open_enable && set_enable == 2'b00);
 
   set_gate_other : assert property (@(posedge clk) disable iff (!rst_n)
-    !set_enable[~fill_bank]);
+    $past(rst_n) |-> !set_enable[~fill_bank]);
 
   // configuration snapshot
   snap_gate_open : assert property (@(posedge clk) disable iff (!rst_n)

@@ -244,8 +244,12 @@ module ambd_mbist (
   sequence_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
     mode || running |-> u_gate.enable);
 
+  // The gates are open in reset. disable iff reads the reset's present
+  // value, which is already high at the release edge while the enable is
+  // sampled before it, so the shut checks start one cycle later.
   sequence_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
-    !mode && !running |-> !u_gate.enable);
+    $past(rst_n) && (!mode && !running)
+    |-> !u_gate.enable);
 
   // The collars drain for two cycles after the test ends. A reset clears
   // them at once, so no drain is needed across it.
@@ -256,7 +260,7 @@ module ambd_mbist (
     |-> collar_enable);
 
   collar_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
-    !mode && !running && !$past(mode || running) && !$past(mode || running, 2)
+    $past(rst_n) && (!mode && !running && !$past(mode || running) && !$past(mode || running, 2))
     |-> !collar_enable);
 
 endmodule

@@ -201,8 +201,12 @@ module ambd_regs (
   read_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
     psel && (!penable || !pready) |-> read_enable);
 
+  // The gates are open in reset. disable iff reads the reset's present
+  // value, which is already high at the release edge while the enable is
+  // sampled before it, so the shut checks start one cycle later.
   read_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
-    !psel || (penable && pready) |-> !read_enable);
+    $past(rst_n) && (!psel || (penable && pready))
+    |-> !read_enable);
 
   // configuration, one gate for each write
   region_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
@@ -212,9 +216,10 @@ module ambd_regs (
     write_go && sel_id |-> entry_enable[id_index]);
 
   config_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
-    !cfg_write |-> !region_enable && entry_enable == 8'd0);
+    $past(rst_n) && (!cfg_write)
+    |-> !region_enable && entry_enable == 8'd0);
 
   config_gate_single : assert property (@(posedge clk) disable iff (!rst_n)
-    $onehot0({region_enable, entry_enable}));
+    $past(rst_n) |-> $onehot0({region_enable, entry_enable}));
 
 endmodule

@@ -256,15 +256,18 @@ module ambd_result_fifo (
     wr_en || rd_issue || (in_flight != rd_issue) || in_flight || port_load
     || (res_valid && res_ready) |-> busy_enable);
 
+  // The gates are open in reset. disable iff reads the reset's present
+  // value, which is already high at the release edge while the enable is
+  // sampled before it, so the shut checks start one cycle later.
   busy_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
-    !wr_en && stored == 9'd0 && !in_flight && !captured_valid && !res_valid
+    $past(rst_n) && (!wr_en && stored == 9'd0 && !in_flight && !captured_valid && !res_valid)
     |-> !busy_enable);
 
   capture_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
     rd_issue |=> u_low_gate.enable && u_high_gate.enable);
 
   capture_gate_idle : assert property (@(posedge clk) disable iff (!rst_n)
-    !rd_issue |=> !u_low_gate.enable && !u_high_gate.enable);
+    $past(rst_n) |-> !rd_issue |=> !u_low_gate.enable && !u_high_gate.enable);
 
   // -------------------------------------------------------------------------
   // Checks
