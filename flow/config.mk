@@ -116,10 +116,11 @@ export CTS_CLUSTER_SIZE       = 8
 # (flow/clock_spread.tcl)
 export CLOCK_TILE       = 50
 export CLOCK_TILE_LIMIT = 4
-# Gates that capture an SRAM's read data join the SRAM's leaf net, and
-# gated branches that come earlier than the free registers by over 30 ps
-# get delay cells ahead of their gate (flow/gate_balance.tcl)
-export GATE_BALANCE_PS  = 30
+# Gates that capture an SRAM's read data join that SRAM's branch at most
+# three levels above its leaf, gated branches later than the free registers
+# by over 20 ps take their clock a net higher, and earlier ones get delay
+# cells ahead of their gate (flow/gate_balance.tcl)
+export GATE_BALANCE_PS  = 20
 export GATE_DELAY_CELL  = sg13g2_buf_1
 export GATE_CLIMB_LEVELS = 3
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -111,6 +111,39 @@ set tolerance [expr {$::env(GATE_BALANCE_PS) / 1000.0}]
 
 # Liberty's fanout limit, which binds clock nets too
 set fanout_limit 8
+
+proc remove_dangling {net} {
+  while {[llength [net_loads_of $net]] == 0} {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} break
+    set driver [get_property $drivers instance]
+    if {![is_repeater $driver] || ![string match clk* [get_full_name $driver]]} break
+    set upstream [get_nets -quiet -of_objects [lindex [input_pins $driver] 0]]
+    puts "gate_balance: removes [get_full_name $driver], which drove nothing else"
+    delete_instance $driver
+    delete_net $net
+    if {$upstream eq ""} break
+    set net $upstream
+  }
+}
+
+proc move_pin {pin net} {
+  set old [get_nets -of_objects $pin]
+  disconnect_pin $old $pin
+  connect_pin $net $pin
+}
+
+# A gate or SRAM pin joins no net driven by a buffer weaker than buf_4. In a
+# trial layout four gates on a buf_1 net of the trunk made the soft-bit port
+# registers behind it 0.75 ns later than the mean (sign-off port skew).
+proc strong_driver {net} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} { return 0 }
+  set instance [get_property $driver instance]
+  if {$instance eq ""} { return 0 }
+  if {![regexp {_(\d+)$} [get_property $instance ref_name] -> strength]} { return 0 }
+  expr {$strength >= 4}
+}
 set delay_cell $::env(GATE_DELAY_CELL)
 
 proc arrival {pin} {
@@ -195,7 +228,7 @@ foreach gate $gates {
   for {} {$level < min([llength $ancestors], $::env(GATE_CLIMB_LEVELS) + 1)} {incr level} {
     set candidate [lindex $ancestors $level 0]
     if {[get_full_name $candidate] eq [get_full_name $chosen]} continue
-    if {[llength [net_loads_of $candidate]] >= $fanout_limit} continue
+    if {[llength [net_loads_of $candidate]] >= $fanout_limit || ![strong_driver $candidate]} continue
     disconnect_pin $chosen $gate_clock
     connect_pin $candidate $gate_clock
     estimate_parasitics -placement
@@ -283,7 +316,7 @@ foreach macro $memories {
       if {$instance eq "" || ![is_repeater $instance]} break
       set upper [get_nets -quiet -of_objects [lindex [input_pins $instance] 0]]
       if {$upper eq ""} break
-      if {[llength [net_loads_of $upper]] + [llength $pins] > $fanout_limit} break
+      if {[llength [net_loads_of $upper]] + [llength $pins] > $fanout_limit || ![strong_driver $upper]} break
       foreach pin $pins {
         disconnect_pin $net $pin
         connect_pin $upper $pin
@@ -331,6 +364,33 @@ foreach gate $gates {
   with_output_to_variable text { report_arrival {*}$::arrival_scene -digits 6 [pin_named $gate CLK] }
   if {![regexp -line {^\((clk_\w+) \^\)} $text -> clock]} { error "cannot read the clock of [get_full_name $gate]" }
   set apart [expr {[mean_arrival $sinks] - $free($clock)}]
+
+  # A late branch takes its clock one net higher while that brings it
+  # nearer, within the fanout limit and on a strong driver; an early one
+  # then gets delay cells below.
+  while {$apart > $tolerance} {
+    set clock_pin [pin_named $gate CLK]
+    set net [get_nets -of_objects $clock_pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set instance [get_property $driver instance]
+    if {$instance eq "" || ![is_repeater $instance]} break
+    set upper [get_nets -quiet -of_objects [lindex [input_pins $instance] 0]]
+    if {$upper eq "" || [llength [net_loads_of $upper]] >= $fanout_limit || ![strong_driver $upper]} break
+    set net_name [get_full_name $net]
+    move_pin $clock_pin $upper
+    estimate_parasitics -placement
+    set higher [expr {[mean_arrival $sinks] - $free($clock)}]
+    if {abs($higher) >= abs($apart)} {
+      move_pin $clock_pin [get_nets $net_name]
+      estimate_parasitics -placement
+      break
+    }
+    set apart $higher
+    puts [format "gate_balance: %s climbs to %s, %+.1f ps" [get_full_name $gate] [get_full_name $upper] [expr {$apart * 1000}]]
+    remove_dangling [get_nets $net_name]
+  }
+
   set count 0
   while {$apart < -$tolerance} {
     set clock_pin [pin_named $gate CLK]
