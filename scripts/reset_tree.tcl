@@ -31,7 +31,10 @@ proc reset_root { sync } {
   set roots {}
   foreach iterm [[$q getNet] getITerms] {
     set master [[$iterm getInst] getMaster]
-    if { [$iterm isInputSignal] && ![$master isSequential] } {
+    # the bypass multiplexer; the scan path to the next flop may carry hold
+    # buffers, which are no root
+    if { [$iterm isInputSignal] && ![$master isSequential] && [[$iterm getMTerm] getName] ne "S"
+         && [[$iterm getInst] findITerm S] ne "NULL" } {
       foreach out [[$iterm getInst] getITerms] {
         if { [$out isOutputSignal] && [$out getNet] ne "NULL" } { lappend roots [$out getNet] }
       }
