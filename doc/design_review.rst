@@ -126,3 +126,136 @@ for none, and the test or run that covers it.
        only while no transfer is in flight, and only the request and
        acknowledge are reset. Status travels the same way.
      - Bench run reset_cross (a reset in each cycle of a transfer)
+
+Low-power revision
+==================
+
+The clock-gating, reset-tree and spare-cell plan of the low-power revision
+was reviewed in the same way, from the AMBD Design Specification and the
+plan alone, before its RTL was merged. The following table gives each
+fault found, with its fix in the AMBD Design Specification and the test or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-1
+     - The APB reset was to get a tree only above 8 levels, so a depth of 8
+       would stand against the limit of 7, and the depth was read before the
+       later repairs.
+     - Serious
+     - Both resets always get a designed tree, and the depth of both is read
+       on the routed layout.
+     - ``make reset-tree`` on the final layout, failing above 7 levels
+   * - GR-2
+     - The periphery plan hung every gate off the clock root and the capture
+       gates off their SRAM's leaf net, which cannot both hold. At the root,
+       the SRAM read paths would lose their common clock path.
+     - Moderate
+     - The capture and collar gates are the stated exception. After the tree
+       they join their SRAM's own branch, at the ancestor net that balances
+       their registers against the free ones, where such a net is within
+       the fanout and drive limits (section 8.4.3). In run R15, 10 of the 22
+       found none and are open.
+     - Gate balancing log of the tree stage, timing record sections 4 and 5
+   * - GR-3
+     - A capture gate drives 32 or 64 flops through at least one buffer
+       level, so on the SRAM's leaf net its registers would be clocked about
+       0.5 ns late, and the paths that leave them would lose that much setup.
+     - Moderate
+     - The capture branches are balanced like the others (section 8.4.3),
+       so no path sees the offset of a leaf-level gate.
+     - Timing record section 4 (each gated branch against the free
+       registers), routed setup and hold
+   * - GR-4
+     - The removal budget of the reset tree left out the later clocks of
+       flops behind leaf-level gates, and a failing removal check could not
+       be repaired on dont-touch nets.
+     - Moderate
+     - The capture branches are balanced (GR-3), and the removal slack of
+       every reset pin, gated flops included, is read on the routed layout.
+     - ``make reset-tree`` (fails on negative recovery or removal slack),
+       sign-off slack check
+   * - GR-5
+     - The plan's table of reset buffers did not add up for about 4,500 pins
+       at a fanout of 8.
+     - Minor
+     - The table gives the built tree: 642 buffers in 5 levels for the core
+       reset.
+     - The tree builder's log and ``make reset-tree``
+   * - GR-6
+     - The bypass multiplexer would drive about 2 mm of wire to the first
+       level of the tree, outside the plan's sizing.
+     - Moderate
+     - A strong buffer beside the multiplexer drives the top level.
+     - Sign-off electrical check (slew, capacitance, fanout)
+   * - GR-7
+     - The tree root, found by following the synchronizer's Q net, could be
+       the scan input that the same net feeds, and the multiplexer's own
+       output could be taken as a sink.
+     - Moderate
+     - The builder takes the one logic-cell load of the second stage, stops
+       unless its select traces to ``test_mode``, and takes only ``RESET_B``
+       pins as sinks. Clock-gate enables on the reset are kept apart with
+       their polarity.
+     - The builder's checks in every layout run
+   * - GR-8
+     - Without hold multiplexers, the core copy of the configuration and the
+       APB copy of the status take data straight from the other clock's
+       registers, qualified only at a clock gate's enable.
+     - Moderate
+     - None needed. The crossing check accepts a clock gate whose enable
+       follows from a listed synchronizer as the qualifier of held data.
+     - Sign-off crossings check (qualified crossings of 143 and 48 bits),
+       which fails when the core copy's gate is tied open
+   * - GR-9
+     - The end-of-subframe record of an empty subframe could take its fields
+       from a snapshot that its gate never loads.
+     - Moderate
+     - The record of an empty subframe takes ``bank_seq`` of the walked bank
+       and zero counts, not the snapshot (section 8.4.1).
+     - Locked testbench runs with empty subframes, record gate assertions
+   * - GR-10
+     - If a late strobe were decoded from the slot counter, which stops at
+       cycle 121 while waiting, the last records before an idle period would
+       be lost.
+     - Moderate
+     - Every strobe after cycle 121 comes from the back-end chain (section
+       8.4.1).
+     - Record gate assertions in every run, runs that end in idle
+   * - GR-11
+     - Back to back, the slot, step and ACS gates are open in nearly every
+       cycle and save little, and the plan gave no idle figure.
+     - Minor
+     - The open share of each gate is tabled (section 8.4), and idle power is
+       measured before and after the revision.
+     - ``make power-idle`` on the final layouts of R10 and of the revision
+   * - GR-12
+     - The clocked spare flops toggle and do nothing, and sit outside the
+       chains with constant inputs.
+     - Minor
+     - Their clock power is counted (0.09 mW in the power-virus window), and
+       the sign-off checks run with the bank present.
+     - Sign-off structure, timing and scan-chain checks
+   * - GR-13
+     - The cycle numbers of the start decision differ between sections 6.1,
+       6.4 and 6.5 of the specification.
+     - Minor
+     - Open. The assertions are written from load conditions, not from cycle
+       numbers, so they do not depend on the figures. The text of sections
+       6.3 to 6.5 is not yet corrected.
+     - Nothing yet
+   * - GR-14
+     - The collar gates' drain and closing are exercised only if the mbist
+       run lowers the mode, and the decoder's gates were said to stay closed
+       in that mode.
+     - Minor
+     - The locked mbist run lowers the mode, and the drain of two cycles was
+       measured. The claim about the decoder's gates was dropped.
+     - Locked bench run mbist with the collar gate assertions

@@ -717,10 +717,7 @@ and the two clocks are asynchronous in all modes.
      - 50 ps
 
 Both clocks enter at the north edge and drive their trees straight from the
-ports. A unit may gate its clock only through ``ambd_clock_gate`` (an
-``sg13g2_slgcp_1`` cell) with the test enable on ``scan_en``, so that all
-gates are open during shift, and only where that saves real power in a unit
-that idles, such as the traceback or the ACS array.
+ports. Every unit that idles gates its clock, as section 8.4 gives.
 
 8.2 Resets
 ----------
@@ -755,6 +752,78 @@ While ``test_mode`` is 1, ``ambd_reset_sync`` passes its reset pin straight
 to the domain, and the tester holds both resets at 1. A scan pattern shifted
 through the synchronizer's flops then does not reset the domain (AMBD
 Design Review, DR-5).
+
+Each synchronized reset reaches its domain through a buffer tree that the
+layout flow builds after global placement (``flow/reset_tree.tcl``), not
+through the repair passes. The root is the bypass multiplexer behind the
+synchronizer's second stage, found in the netlist and checked to be
+selected by ``test_mode``. The reset pins are clustered by recursive
+bisection into groups of at most 8, the Liberty fanout limit, and each
+group gets a buffer at its centre, level by level, so that every reset pin
+sits below the same number of buffers. A buffer beside the multiplexer
+drives the top level. Each buffer is sized by the half-perimeter of its
+loads (``sg13g2_buf_1`` up to 60 um, then ``buf_2``, ``buf_4`` and
+``buf_8`` up to 200, 450 and 900 um, ``buf_16`` above). The clock-gate
+enables that are open in reset (section 8.4) hang on a cell of their own
+beside the multiplexer. Tree buffers and nets are marked dont-touch, so
+that no later repair resizes, removes or rebuffers them, and they are named
+``rst_core_L<level>_<index>`` and ``rst_apb_L<level>_<index>``. The
+following table gives the trees of the release 2.0 layout at both corners
+(``make reset-tree``). Every flop sees the release in the cycle after the
+synchronizer's edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 10 8 14 14 11 11
+
+   * - Reset
+     - Corner
+     - Pins
+     - Buffers
+     - Levels
+     - Arrival (ns)
+     - Spread (ns)
+     - Recovery (ns)
+     - Removal (ns)
+   * - ``rst_core_n``
+     - slow
+     - 4,476
+     - 651
+     - 5
+     - 3.763 to 4.241
+     - 0.478
+     - +5.610
+     - +1.635
+   * - ``rst_core_n``
+     - fast
+     - 4,476
+     - 651
+     - 5
+     - 1.576 to 1.824
+     - 0.248
+     - +7.200
+     - +0.674
+   * - ``rst_apb_n``
+     - slow
+     - 235
+     - 36
+     - 3
+     - 2.354 to 2.520
+     - 0.166
+     - +17.549
+     - +1.116
+   * - ``rst_apb_n``
+     - fast
+     - 235
+     - 36
+     - 3
+     - 0.935 to 1.004
+     - 0.070
+     - +18.693
+     - +0.413
+
+The buffer counts include the enable cells. Release 1.1 reached the core
+reset's flops through 1,110 repair buffers in 5 to 36 levels.
 
 8.3 Modes
 ---------
@@ -795,6 +864,835 @@ them.
 case analysis. ``mbist_start`` and both resets are asynchronous inputs,
 synchronized inside, and carry a bounded delay. Each timing exception has
 its reason written beside it in the constraints.
+
+8.4 Clock gates
+---------------
+
+Every unit that idles gates its clock through ``ambd_clock_gate``, one
+``sg13g2_slgcp_1`` integrated clock gate with its test enable on
+``scan_en``, so that every gate is open during shift. The gate's latch is
+transparent while the clock is low, so an enable that is true in a cycle
+passes the edge that ends that cycle. Each enable is the load condition of
+the registers behind its gate in the same cycle, formed from the unit's own
+state and registered inputs, so no cycle is added anywhere. The testbench
+still measures 12,288 cycles a subframe and a candidate latency of 194
+cycles. Every gate is also open while its domain is in reset (the term
+``~rst_n`` in each enable), except the two gates of the ``ambd_cdc``
+holding registers, which have no reset and keep their word. A simulation
+that starts with the reset already low sees no reset edge, and the
+registers behind a shut gate would otherwise keep their start values.
+
+The block has 69 gates: 24 in the decoder, which clock 2,408 of its 2,467
+flops, and 45 in the periphery (33 on ``clk_core``, 12 on ``clk_apb``),
+which clock 2,375 flops. Registers whose load condition equals their gate's
+enable are written without a hold multiplexer. The SRAM clocks, the
+soft-bit port's input registers, ``sb_ready``, the synchronizers and the
+request and acknowledge flops of the crossings stay on the free clock.
+
+8.4.1 Decoder
+~~~~~~~~~~~~~
+
+
+Every register group of the decoder that loads in only part of a slot sits
+behind its own ``ambd_clock_gate``. A gate's enable is the load condition of
+the registers behind it, formed in the unit from its own state and from the
+strobes it receives, so a register behind a gate is written without a hold
+multiplexer wherever its load condition equals the enable. The test enable of every gate is ``scan_en``,
+so all gates are open during shift. The enable is sampled by the gate's
+latch at the rising edge, and a gate whose enable is 1 in cycle n passes the
+edge that ends cycle n. No cycle is added to the slot of section 6.1.
+
+The following table gives the gates. Cycles are counted in the slot of the
+candidate that the unit is working on, as in section 6.1 (cycle 0 is the
+cycle in which its first row leaves the prefetch buffer, and the start
+decision falls at cycle -6). Cycles above 127 fall into the next slot, so
+cycle 186 is cycle 58 of the next one. "Waiting" means the cycles in which
+the scheduler has no candidate in its front end and cannot launch one (no
+full bank, or no room in the result FIFO). Every gate is closed once no
+candidate is in flight, apart from the record gate, which also opens for the
+end-of-subframe record of a subframe without units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 20 6 16 16
+
+   * - Instance (in ``u_decoder``)
+     - Enable
+     - Signals
+     - Flops
+     - Open in cycles
+     - Closed in cycles
+   * - ``u_sched.u_gate_launch``
+     - A candidate is launched
+     - ``launch``
+     - 17
+     - -6
+     - all others
+   * - ``u_sched.u_gate_slot``
+     - A candidate is launched or the slot counter runs
+     - ``launch || front_active``
+     - 16
+     - -6 to 121, every cycle back to back
+     - waiting
+   * - ``u_sched.u_gate_snapshot``
+     - Bank snapshot of the candidate
+     - ``snapshot``
+     - 159
+     - 103
+     - all others
+   * - ``u_sched.u_gate_record``
+     - A record is taken for the FIFO
+     - ``hit_write || end_due || empty_post``
+     - 72
+     - 189 (hit), 190 (end of subframe), empty subframe
+     - all others
+   * - ``u_bmu.u_gate_read``
+     - A soft-bit read is issued
+     - ``read_request``
+     - 11
+     - 7r - 5 and, at size 2, 7r - 4 (r = 0 to 15)
+     - all others
+   * - ``u_bmu.g_prefetch[0].u_gate``
+     - Read data of unit k arrives
+     - ``arriving && !arriving_second``
+     - 120
+     - 7r - 2
+     - all others
+   * - ``u_bmu.g_prefetch[1].u_gate``
+     - Read data of unit k + 1 arrives
+     - ``arriving && arriving_second``
+     - 120
+     - 7r - 1 at size 2
+     - all others, every cycle at size 1
+   * - ``u_bmu.u_gate_row``
+     - Row register load
+     - ``advance && row_load``
+     - 120
+     - 7r
+     - all others
+   * - ``u_bmu.u_gate_step``
+     - Select, sign and metric stages advance
+     - ``advance``
+     - 101
+     - -5 to 121
+     - 122 (launch of the next candidate), waiting
+   * - ``u_acs.u_gate``
+     - Metrics cleared or one step taken
+     - ``clear || (run && commit)``
+     - 640
+     - 3 to 115
+     - 116 to 127, 0 to 2, waiting
+   * - ``u_survivor.u_gate_write``
+     - Decision word written
+     - ``write_enable``
+     - 72
+     - 60 to 115
+     - all others
+   * - ``u_survivor.g_capture[0].u_gate``
+     - Read data of SRAM 0 returns
+     - ``capture[0]``
+     - 64
+     - 129 to 184 when the candidate's words are in SRAM 0
+     - all others
+   * - ``u_survivor.g_capture[1].u_gate``
+     - Read data of SRAM 1 returns
+     - ``capture[1]``
+     - 64
+     - 129 to 184 when the candidate's words are in SRAM 1
+     - all others
+   * - ``u_best4.u_gate_group``
+     - Metric groups scanned
+     - ``start || scanning``
+     - 132
+     - 116 to 123
+     - all others
+   * - ``u_best4.u_gate_sort``
+     - Group of eight sorted
+     - ``group_valid``
+     - 128
+     - 117 to 124
+     - all others
+   * - ``u_best4.u_gate_merge``
+     - Sorted halves merged
+     - ``sorted_valid``
+     - 64
+     - 118 to 125
+     - all others
+   * - ``u_best4.u_gate_best``
+     - Running best four updated
+     - ``merged_valid``
+     - 64
+     - 119 to 126
+     - all others
+   * - ``u_traceback.u_gate_read``
+     - Survivor reads issued
+     - ``start || reading``
+     - 7
+     - 127 to 182
+     - all others
+   * - ``u_traceback.u_gate_state``
+     - Tracer states loaded or stepped
+     - ``start || consume``
+     - 24
+     - 127, 130 to 185
+     - all others
+   * - ``u_traceback.u_gate_origin``
+     - End states taken
+     - ``start``
+     - 24
+     - 127
+     - all others
+   * - ``u_traceback.u_gate_bits``
+     - Path bits shifted
+     - ``consume && !start``
+     - 224
+     - 130 to 185
+     - all others
+   * - ``u_crc.u_gate_check``
+     - Syndromes taken
+     - ``start``
+     - 68
+     - 186
+     - all others
+   * - ``u_crc.u_gate_match``
+     - Mask match taken
+     - ``checked``
+     - 32
+     - 187
+     - all others
+   * - ``u_crc.u_gate_result``
+     - Hit record taken
+     - ``matched``
+     - 65
+     - 188
+     - all others
+
+The 24 gates drive 2,408 of the 2,467 flops that the decoder has after
+synthesis. The slot counter's ``half`` flop is constant at 32 butterflies
+and is not counted. Where several registers share a gate, each keeps its
+own condition inside the gate's enable: the slot counter keeps its ``tick``
+condition, ``hits`` keeps its choice between ``hit_write`` and ``end_due``,
+the write pointer of the survivor memory keeps its wrap, and the tracer
+states choose between the end states and the next step. Every other
+register behind a gate loads in every cycle in which its gate is open, so
+it has no hold multiplexer. Of the decoder's flops, 36 keep a load enable of
+their own, against 2,426 without the gates. With 16 butterflies
+(section 3.1), the half-step registers of the ACS array stay on the ungated
+clock with their own enable, because that size is synthesized only for its
+count.
+
+The scheduler's strobes come from the slot counter only up to cycle 121,
+where the slot gate may close. Every later strobe comes from the back-end
+chain itself (``best_start`` is registered at cycle 115, then the best-4
+``done``, the traceback ``done`` and the CRC ``result_valid``), so the hit
+and end-of-subframe records of the last candidate before an idle period are
+written with the slot counter stopped. The end-of-subframe record of a
+subframe without units is not taken from the snapshot. Its sequence number
+is read from ``bank_seq`` of the walked bank, which is stable while its
+``bank_full`` is set, and its unit count, candidate count and hit count are
+0.
+
+In back-to-back decoding the gates leave 39.6% of the decoder's flop clock
+edges, averaged over the 64 size-1 and 32 size-2 slots of a subframe, and
+2.4% (the 59 ungated flops) while the decoder is idle. The following table
+gives the share of the largest groups. The slot and step gates save nothing
+back to back and serve the idle periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Gate
+     - Flops
+     - Open cycles per slot, back to back
+     - Flop edges per slot
+   * - ``u_acs.u_gate``
+     - 640
+     - 113
+     - 72,320
+   * - ``u_bmu.u_gate_step``
+     - 101
+     - 127
+     - 12,827
+   * - ``u_traceback.u_gate_bits``
+     - 224
+     - 56
+     - 12,544
+   * - ``u_survivor.u_gate_write``
+     - 72
+     - 56
+     - 4,032
+   * - ``u_sched.u_gate_slot``
+     - 16
+     - 128
+     - 2,048
+   * - The other 19 gates
+     - 1,355
+     - 1 to 57
+     - 13,600
+   * - All 24 gates
+     - 2,408
+     -
+     - 117,371 of 308,224
+
+The survivor read capture registers are gated, one gate for each macro.
+Each capture register loads in 56 of 256 cycles, and the gate removes the
+hold multiplexer from the path between the macro output and the register.
+The gate takes its clock from its macro's own branch of the tree, as
+section 8.4.3 describes. The SRAM clocks themselves are not gated. Their
+Liberty views give an edge without an access no internal power, and a gate
+on the macro clock would lengthen the read path.
+
+The following table gives the decoder's registers that stay on the ungated
+clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Registers
+     - Flops
+     - Reason
+   * - ``u_sched``: ``walk_bank``
+     - 1
+     - Loads on the last launch of a subframe and on an empty subframe, a
+       condition that matches no gate
+   * - ``u_sched``: ``best_start``, ``bank_release``, ``fifo_wr_en``,
+       ``end_due``, ``pending``
+     - 8
+     - Strobes and the reservation count, which take a new value in every
+       cycle and must fall in the cycle after a pulse
+   * - ``u_bmu``: ``sbuf_rd_en``, ``returning``, ``returning_second``,
+       ``arriving``, ``arriving_second``
+     - 5
+     - Read pipeline strobes, which must fall after every read. Two of
+       them form the enables of the prefetch gates
+   * - ``u_survivor``: ``memory_enable``, ``memory_write``,
+       ``memory_read``, ``memory_address``
+     - 22
+     - Macro input registers at the macro pins. The strobes must fall after
+       every access, and the address already chooses between the write
+       and read addresses in every access
+   * - ``u_survivor``: ``capture``, ``shown``
+     - 3
+     - Enables of the capture gates and the memory select of the read data
+   * - ``u_best4``: ``group_valid``, ``group_first``, ``group_last``,
+       ``sorted_valid``, ``sorted_first``, ``sorted_last``,
+       ``merged_valid``, ``merged_first``, ``merged_last``, ``done``
+     - 10
+     - Stage flags, which form the enables of the next stage and must fall
+       after the last group
+   * - ``u_traceback``: ``word_due``, ``final_due``, ``done``
+     - 7
+     - Read delay line, which forms the enables of the tracer gates
+   * - ``u_crc``: ``checked``, ``matched``, ``result_valid``
+     - 3
+     - Stage strobes, which form the enables of the next stage
+
+Each gate has three assertions beside it, evaluated in every cycle of every
+testbench run and disabled during reset. The ``_open`` assertion requires
+the enable in every cycle in which a register behind the gate must load,
+written as that register's load condition. The ``_closed`` assertion
+requires the enable low in the idle cycles of the first table. The
+``_held`` assertion requires every register behind the gate to keep its
+value at the edge after a cycle with the enable low, which also catches a
+gate held open through its test enable or its cell. The gates of the two
+prefetch entries and the two capture registers share their ``_open`` and
+``_closed`` assertions and have one ``_held`` assertion each
+(``prefetch_held``, ``prefetch_second_held``, ``capture_held`` and
+``capture_second_held``). The following table gives the enable assertions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Gate
+     - Assertions
+     - Load condition
+     - Idle condition
+   * - ``u_sched.u_gate_launch``
+     - ``launch_open``, ``launch_closed``
+     - ``launch``
+     - ``!launch``
+   * - ``u_sched.u_gate_slot``
+     - ``slot_open``, ``slot_closed``
+     - ``launch || front_active``
+     - ``!launch && !front_active``
+   * - ``u_sched.u_gate_snapshot``
+     - ``snapshot_open``, ``snapshot_closed``
+     - ``front_active && tick && count == RELEASE_COUNT``
+     - ``!front_active || count != RELEASE_COUNT``
+   * - ``u_sched.u_gate_record``
+     - ``record_open``, ``record_closed``
+     - ``hit_write || end_due || empty_post``
+     - none of the three
+   * - ``u_bmu.u_gate_read``
+     - ``read_open``, ``read_closed``
+     - ``read_request``
+     - ``!read_request``
+   * - ``u_bmu.g_prefetch[e].u_gate``
+     - ``prefetch_open``, ``prefetch_closed``, ``prefetch_other_closed``
+     - ``arriving`` for entry ``arriving_second``
+     - ``!arriving``, and the other entry while ``arriving``
+   * - ``u_bmu.u_gate_row``
+     - ``row_open``, ``row_closed``
+     - ``advance && row_load``
+     - ``!advance || !row_load``
+   * - ``u_bmu.u_gate_step``
+     - ``step_open``, ``step_closed``
+     - ``advance``
+     - ``!advance``
+   * - ``u_acs.u_gate``
+     - ``metric_open``, ``metric_closed``
+     - ``clear || (run && commit)``
+     - ``!clear && !run``
+   * - ``u_survivor.u_gate_write``
+     - ``write_open``, ``write_closed``
+     - ``write_enable``
+     - ``!write_enable``
+   * - ``u_survivor.g_capture[m].u_gate``
+     - ``capture_open``, ``capture_closed``
+     - ``capture[m]``
+     - ``!capture[m]``
+   * - ``u_best4.u_gate_group``
+     - ``group_open``, ``group_closed``
+     - ``start || scanning``
+     - ``!start && !scanning``
+   * - ``u_best4.u_gate_sort``
+     - ``sort_open``, ``sort_closed``
+     - ``group_valid``
+     - ``!group_valid``
+   * - ``u_best4.u_gate_merge``
+     - ``merge_open``, ``merge_closed``
+     - ``sorted_valid``
+     - ``!sorted_valid``
+   * - ``u_best4.u_gate_best``
+     - ``best_open``, ``best_closed``
+     - ``merged_valid``
+     - ``!merged_valid``
+   * - ``u_traceback.u_gate_read``
+     - ``read_open``, ``read_closed``
+     - ``start || reading``
+     - ``!start && !reading``
+   * - ``u_traceback.u_gate_state``
+     - ``state_open``, ``state_closed``
+     - ``start || consume``
+     - ``!start && !consume``
+   * - ``u_traceback.u_gate_origin``
+     - ``origin_open``, ``origin_closed``
+     - ``start``
+     - ``!start``
+   * - ``u_traceback.u_gate_bits``
+     - ``bits_open``, ``bits_closed``
+     - ``consume && !start``
+     - ``!consume || start``
+   * - ``u_crc.u_gate_check``
+     - ``check_open``, ``check_closed``
+     - ``start``
+     - ``!start``
+   * - ``u_crc.u_gate_match``
+     - ``match_open``, ``match_closed``
+     - ``checked``
+     - ``!checked``
+   * - ``u_crc.u_gate_result``
+     - ``result_open``, ``result_closed``
+     - ``matched``
+     - ``!matched``
+
+A gate held open changes no output of the block in most cases, because the
+registers behind it are read only after their next load. The ``_closed``
+and ``_held`` assertions are therefore the only checks that catch it.
+
+8.4.2 Periphery
+~~~~~~~~~~~~~~~
+
+
+The periphery gates its clocks with ``ambd_clock_gate`` (one
+``sg13g2_slgcp_1``), with ``test_enable`` on ``scan_en`` in every
+instance. Each gate takes ``clk_core`` or ``clk_apb`` from the clock tree,
+and no gate drives another. The gates of the SRAM capture registers and
+collars take the leaf clock net of their macro, as described below, and the
+others hang off the tree wherever the clock tree builder puts them. An
+enable is computed in the cycle that ends in the edge at which the
+registers behind the gate must load. The gate's latch is
+transparent while the clock is low, so the gate opens for exactly that edge
+and no cycle is added to any path. Enables use only the unit's own state,
+its input registers and the registered outputs of neighbouring units
+(``bank_release``, ``fifo_wr_en``, the synchronized handshake levels). The
+APB register file has no input register, so its enables use the APB select
+and strobe pins, as its load conditions always have.
+
+Where the enable of a gate equals the load condition of every register
+behind it, those registers are written without a hold multiplexer. Behind
+``u_ingest.u_gate``, ``u_fifo.u_gate`` and the memory-test gates the
+registers keep their own load conditions.
+
+Every gate except the two on the ``ambd_cdc`` holding registers is also
+open while its domain is in reset (the term ``~rst_n`` in each enable).
+In simulation an asynchronous clear acts on the falling edge of the reset
+or on a clock edge while it is low. A simulation that starts with the
+reset already low has no such reset edge, so the registers behind a shut
+gate would keep their start values. With the gate open they
+are cleared at the first clock edge in reset, as the free-running
+registers are. The holding registers have no reset, and their gates stay
+shut in reset so that they keep their word.
+
+The following table lists the gates. Flops are counted per gate, and the
+load cycle is the cycle that ends in the loading edge. Every gate opens in
+the load cycle of its registers and in reset, and is shut otherwise, as the
+last column gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 24 24 8 20
+
+   * - Instance
+     - Clock
+     - Enable
+     - Registers behind
+     - Flops
+     - Shut
+   * - ``u_ingest.u_gate``
+     - core
+     - A beat in the port register, the head of the skid buffer moving on,
+       the cycle after a bank write, the two cycles after a close, or a
+       bank release (``in_beat | head_go | wr_en | closing | closed |
+       (bank_release != 0)``)
+     - ``port_open``, ``skid_head``, ``skid_tail``, ``skid_count``,
+       ``beat_count``, ``unit_count``, ``wr_en``, ``bank_busy``,
+       ``fill_bank``, ``closing``, ``closing_bank``, ``closed``,
+       ``closed_bank``, ``bank_full``, ``set_units``, ``dropped``
+     - 110
+     - Between subframes, and while an opener waits in the skid buffer for
+       its bank
+   * - ``u_ingest.u_held_gate``
+     - core
+     - A taken beat 0 to 7 or 40 to 47 of a unit (``take & (held_beat |
+       repeat_beat)``)
+     - ``held``
+     - 192
+     - In the other 32 beats of a unit and between subframes
+   * - ``u_ingest.u_write_gate``
+     - core
+     - A beat that is written to the bank (``write_beat``)
+     - ``wr_bank``, ``wr_addr``, ``wr_llr``, ``wr_field``
+     - 73
+     - In beats 0 to 7 of a unit and between subframes
+   * - ``u_ingest.u_open_gate``
+     - core
+     - An opener leaves the port (``opener_go``)
+     - ``region``, ``seq_next``
+     - 15
+     - In all but one cycle of a subframe
+   * - ``u_ingest.g_bank[b].u_gate``
+     - core
+     - An opener leaves the port while bank b is filled (``opener_go &
+       fill_bank == b``)
+     - ``g_set[b]`` ``id_value``, ``id_enable``, ``seq`` (the set of
+       bank b)
+     - 2 x 144
+     - In all but one cycle of every second subframe
+   * - ``u_ingest.u_snap_gate``
+     - core
+     - The core copy of the configuration changed after the last load, and
+       no opener is held (``snap_stale & ~opener_waiting``)
+     - ``snap_region``, ``snap_id_value``, ``snap_id_enable``
+     - 143
+     - In all but one cycle after each configuration transfer
+   * - ``u_softbuf.g_capture[m].u_gate``
+     - core
+     - The cycle after a read of the bank of SRAM m
+       (``read_done[m / 4]``)
+     - ``g_capture[m].word``
+     - 8 x 32
+     - Whenever the decoder did not read that bank in the previous cycle
+   * - ``u_fifo.u_gate``
+     - core
+     - A record is written, read, in flight, captured or on the port
+       (``wr_en | rd_issue | in_flight | captured_valid | res_valid``)
+     - ``wr_ptr``, ``rd_ptr``, ``stored``, ``free``, ``in_flight``,
+       ``captured_valid``, ``res_valid``, ``res_data``, ``hits``,
+       ``subframes``
+     - 133
+     - While the FIFO and the result port are empty
+   * - ``u_fifo.u_low_gate``, ``u_fifo.u_high_gate``
+     - core
+     - The cycle after a read (``in_flight``)
+     - ``captured_low``, ``captured_high``
+     - 2 x 32
+     - In every cycle without a read word on the macro output
+   * - ``u_regs.u_read_gate``
+     - APB
+     - Setup phase, or an access still waiting for ``pready``
+       (``psel & (~penable | ~pready)``)
+     - ``prdata``, ``pslverr``
+     - 33
+     - Outside APB accesses and in their access phase
+   * - ``u_regs.u_region_gate``
+     - APB
+     - Access phase of a write to the region register (``write_go &
+       sel_region``)
+     - ``region``
+     - 7
+     - In every other cycle
+   * - ``u_regs.g_id[i].u_gate``
+     - APB
+     - Access phase of a write to ID entry i (``write_go & sel_id &
+       id_index == i``)
+     - ``g_id[i]`` ``value``, ``enable``
+     - 8 x 17
+     - In every other cycle
+   * - ``u_cdc.u_hold_gate``
+     - APB
+     - The APB side loads the configuration holding register
+       (``cfg_load``), not in reset
+     - ``cfg_hold_apb``
+     - 143
+     - In all but the loading cycle of each transfer
+   * - ``u_cdc.u_config_gate``
+     - core
+     - The core takes the held configuration (``cfg_capture``)
+     - ``core_cfg_valid``, ``core_region``, ``core_id_value``,
+       ``core_id_enable``
+     - 144
+     - In all but the capture cycle of each transfer
+   * - ``u_cdc.u_status_hold_gate``
+     - core
+     - The core loads the status holding register (``status_load``), not in
+       reset
+     - ``status_hold_core``
+     - 48
+     - In all but the loading cycle of each status round trip
+   * - ``u_cdc.u_status_gate``
+     - APB
+     - The APB side takes the held counters (``status_capture``)
+     - ``apb_dropped``, ``apb_subframes``, ``apb_hits``
+     - 48
+     - In all but the capture cycle of each status round trip
+   * - ``u_mbist.u_gate``
+     - core
+     - ``mbist_mode``, or the March sequence still running (``mode |
+       running``)
+     - ``running``, ``element``, ``address``, ``phase``
+     - 14
+     - Outside the ``mbist`` mode
+   * - ``u_mbist.g_sbuf[m]``, ``g_surv[m]``, ``g_fifo[m]``
+       ``.u_collar.u_gate``
+     - core
+     - ``mbist_mode`` or the sequence running, and the two cycles after,
+       while the collar pipeline drains and its done and fail bits clear
+       (``collar_enable``)
+     - The whole collar: read pipeline, ``captured``, ``done``, ``fail``
+     - 8 x 40, 2 x 72, 2 x 40
+     - Outside the ``mbist`` mode, from the third cycle after it ends
+
+The 45 gates hold 2,391 flops. The snapshot flag ``snap_stale`` is set by
+a one-cycle output of ``ambd_cdc`` (``core_cfg_load``, equal to
+``cfg_capture``) and cleared when the snapshot loads. While it is 0 the
+snapshot equals the core copy, so loading the snapshot only while the flag
+is set gives the same value in every cycle as loading it at every edge
+without a held opener. ``collar_enable`` is ``mode | running`` together
+with the same level delayed by one and two cycles (``active_delay``).
+
+The soft-bit read capture registers are gated with one gate for each SRAM
+(eight gates of 32 flops), and the FIFO capture register with one gate for
+each of its two SRAMs. The registers load in a small share of the cycles,
+and each gate replaces 32 hold multiplexers. The memory-test collars follow
+the same rule with one gate each, so every one of the 12 macros has one
+collar gate, and each soft-bit and FIFO macro has one more for its read
+capture. The SRAM clocks themselves stay ungated.
+
+These 22 gates take their clock from their macro's own branch of the tree,
+as section 8.4.3 describes, so that each read path keeps a common clock
+path.
+
+The following table gives the share of core or APB cycles in which each
+gate is open, in two runs of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Gate
+     - ``workload`` (%)
+     - ``hits`` (%)
+   * - ``u_ingest.u_gate``
+     - 23.4
+     - 20.3
+   * - ``u_ingest.u_held_gate``
+     - 7.8
+     - 6.8
+   * - ``u_ingest.u_write_gate``
+     - 19.5
+     - 16.9
+   * - ``u_ingest.u_open_gate``, ``g_bank[b].u_gate``, ``u_snap_gate``
+     - under 0.1
+     - under 0.1
+   * - ``u_softbuf.g_capture[m].u_gate`` (bank 0, bank 1)
+     - 7.8, 7.8
+     - 8.5, 5.0
+   * - ``u_fifo.u_gate``
+     - 0.04
+     - 0.6
+   * - ``u_fifo.u_low_gate``, ``u_high_gate``
+     - 0.01
+     - 0.1
+   * - ``u_cdc.u_config_gate``, ``u_hold_gate``
+     - under 0.1
+     - under 0.2
+   * - ``u_cdc.u_status_hold_gate`` (core)
+     - 6.5
+     - 6.5
+   * - ``u_cdc.u_status_gate`` (APB)
+     - 14.9
+     - 14.9
+   * - ``u_regs`` gates
+     - under 0.3
+     - under 0.4
+   * - ``u_mbist`` gates
+     - 0
+     - 0
+
+The following table lists the periphery's registers that stay on the free
+clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Registers
+     - Flops
+     - Reason
+   * - ``u_ingest`` ``in_valid``, ``in_data``, ``in_first``, ``in_last``,
+       ``in_ready``
+     - 28
+     - Soft-bit port input registers, which sample the pins at every edge
+   * - ``u_ingest.sb_ready``
+     - 1
+     - Ready follows the configuration and the banks in every cycle
+   * - ``u_ingest.snap_stale``
+     - 1
+     - Must see every configuration transfer
+   * - ``u_softbuf`` ``read_done``, ``data_bank``
+     - 3
+     - Follow the read enables at every edge, and drive the capture gates
+   * - ``u_regs.pready``
+     - 1
+     - Loads once after reset and must rise without an access
+   * - ``u_cdc`` ``cfg_ack_apb``, ``cfg_dirty``, ``apb_cfg_busy``,
+       ``status_req_apb``, ``cfg_req_core``, ``cfg_settle``,
+       ``status_ack_core``
+     - 7
+     - Request and acknowledge levels that launch into synchronizers, kept
+       as the crossing structure
+   * - ``ambd_sync`` instances in ``u_cdc`` and ``u_tac``
+     - 14
+     - Synchronizer flops
+   * - ``u_core_reset``, ``u_apb_reset``
+     - 4
+     - Reset synchronizers
+   * - ``u_mbist.active_delay``
+     - 2
+     - Hold the collar gates open while the collars drain
+   * - ``u_tac`` ``start_seen``, ``mbist_done``, ``mbist_fail``
+     - 3
+     - Follow a synchronizer and the test result in every cycle, and a gate
+       would cost more than it saves
+   * - SRAM macros
+     - 12
+     - A clock edge without an access draws no internal power in the
+       macros, and a gate would sit on the worst setup paths of the block
+
+Every gate has assertions beside it, evaluated in every testbench run. The
+first kind states that the gate is open in every cycle in which a register
+behind it loads or would change (its load condition, or its next value
+differing from its present one). The second kind states that the gate is
+shut in the idle cycles of the gate table. All are disabled in reset. The
+following table lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Unit
+     - Assertions
+   * - ``ambd_ingest``
+     - ``busy_gate_open``, ``busy_gate_idle``, ``busy_gate_wait``,
+       ``held_gate_open``, ``held_gate_idle``, ``write_gate_open``,
+       ``write_gate_idle``, ``open_gate_open``, ``open_gate_idle``,
+       ``set_gate_other``, ``snap_gate_open``, ``snap_gate_held``,
+       ``snap_gate_once``
+   * - ``ambd_softbuf``
+     - ``g_capture[m].capture_gate_open``, ``g_capture[m].capture_gate_idle``
+   * - ``ambd_result_fifo``
+     - ``busy_gate_open``, ``busy_gate_idle``, ``capture_gate_open``,
+       ``capture_gate_idle``
+   * - ``ambd_regs``
+     - ``read_gate_open``, ``read_gate_idle``, ``region_gate_open``,
+       ``entry_gate_open``, ``config_gate_idle``, ``config_gate_single``
+   * - ``ambd_cdc``
+     - ``hold_gate_open``, ``hold_gate_idle``, ``config_gate_open``,
+       ``config_gate_idle``, ``config_gate_once``,
+       ``status_hold_gate_open``, ``status_hold_gate_idle``,
+       ``status_gate_open``, ``status_gate_idle``, ``status_gate_once``
+   * - ``ambd_mbist``, ``ambd_mbist_collar``
+     - ``sequence_gate_open``, ``sequence_gate_idle``,
+       ``collar_gate_open``, ``collar_gate_idle``, and
+       ``collar_gate_open`` in each collar
+
+8.4.3 Gates in the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate is one cell at the root of its own branch. Global placement puts
+it among its registers, and the tree builder builds the branch behind it
+and balances gated branches against free ones. The gates are not cloned at
+leaf clusters, because the kit marks the cell as not to be used or
+changed by optimization, and because one gate for each enable keeps the
+assertions, the equivalence proof and the power count per gate. The
+largest group is the ACS array's 640 flops.
+
+After the tree is built, the flow (``flow/gate_balance.tcl``) takes three
+scripted steps before timing repair, all measured at the slow corner on
+estimated wires.
+
+1. Each gate whose registers capture the read data of one SRAM, and of no
+   other (the soft-bit, FIFO and survivor capture gates and the 12
+   memory-test collar gates), is moved onto that SRAM's own branch of the
+   tree where a net within the limits below exists (12 of the 22 in the
+   release 2.0 layout, run R15; the others stay where the tree builder put
+   them). Its clock pin joins the ancestor of the SRAM's leaf net whose
+   arrival leaves the gated registers nearest the mean arrival of the free
+   registers without being later, one level higher while the wire leaves
+   them later by over 20 ps, and at most three levels above the leaf. The
+   read path from each SRAM into these registers therefore shares its clock
+   path with the SRAM down to that net. Higher up, the wires from the trunk
+   to gates beside the SRAMs slowed the whole tree (setup +0.49 ns in a
+   trial layout). A gate joins no net that already drives 8 pins, the
+   Liberty fanout limit, nor a net whose driver is weaker than
+   ``sg13g2_buf_4``, and a branch that a move leaves without loads is
+   removed.
+2. Each SRAM clock net that arrives later than the mean arrival at the
+   registers capturing that SRAM's data climbs its own branch, one ancestor
+   at a time, until it is no later, within the same fanout limit. The read
+   paths are the worst of the block, and the SRAM's input paths have
+   nanoseconds of setup to spare.
+3. Each gated branch whose registers come later than the free registers
+   of their clock by more than 20 ps takes its clock one net higher while
+   that brings it nearer, within the same limits. Each that comes earlier
+   by more than 20 ps gets ``sg13g2_buf_1`` delay cells ahead of its gate,
+   one at a time, until it is within 20 ps or one more cell would leave it
+   further off.
+
+In the release 2.0 layout the gated branches lie within -116 to +133 ps of
+the free registers at the slow corner and within 42 ps at the fast corner,
+and the spread of all flop arrivals is 0.254 ns at the slow corner against
+the revision's 0.15 ns, which is open (README).
+
+The timing record of each layout (``make timing-record``) gives, for every
+gate, its flops, their mean insertion against the free registers of its
+clock at both corners, and the setup and hold slack of its enable, and for
+every SRAM the worst read path with its launch and capture latency and
+common-path credit.
 
 9 Floorplan
 ===========
@@ -844,6 +1742,12 @@ standard-cell area of 477,356 um2 of the first full netlist, and
 ``flow/floorplan.py`` now holds that area as a fixed number. The following
 table gives the frozen figures; the sign-off configuration holds the die
 to them as goals, and ``runs/floorplan.rst`` records them.
+
+The RTL of release 2.0, with the clock gates of section 8.4, is frozen at
+commit c82ffdd. Its outline, pins, supply taps, macro places and power grid
+are those of the first freeze. The gated netlist is smaller (24,785
+synthesized cells against 30,261), but the frozen standard-cell area still sets the
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -1060,6 +1964,59 @@ wires cross them only on Metal5, where they share the tracks with the macro
 grid straps. The 64-bit survivor words fan out to the four tracers of the
 traceback, which is placed between the survivor pins for that reason.
 
+9.7 Spare cells
+---------------
+
+A bank of spare cells lies in the base layers for a later metal-only ECO.
+The flow places it after the placement repair (``flow/spares.tcl``), in
+40 groups on a 184 um grid over the standard-cell region. A grid point is
+kept where row segments cover a box of 24 um by two rows with a 6 um
+margin to every macro and placement blockage (the SRAM halos and the
+channels between SRAMs), all found by query of the database. The following
+table gives the mix of one group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``sg13g2_nand2_1``
+     - 2
+     - Tied high
+   * - ``sg13g2_nor2_1``
+     - 2
+     - Tied low
+   * - ``sg13g2_inv_1``
+     - 1
+     - Tied low
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - Tied low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - Tied high
+   * - ``sg13g2_sdfrbpq_1``
+     - 1 in every second group
+     - ``D``, ``SCD`` and ``SCE`` low, ``RESET_B`` high, ``CLK`` on
+       ``clk_core``
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 2, or 3 with a flop
+     - Each tie net drives at most 8 pins
+
+The bank holds 299 spare cells (80 NAND2, 80 NOR2, 40 inverters, 40 A21OI,
+40 MUX2 and 19 scan flops with reset), about 1% of the logic cells, and 99
+tie cells, 4,393 um2 in all. Cells are named
+``spare_<row>_<column>_<type>_<index>`` (for example
+``spare_3_7_nor2_1``), tie cells ``spare_<row>_<column>_tie_<net>``, so an
+ECO finds a group by its grid position. Gates, tie cells and tie nets are
+dont-touch. The flops are not, because the clock tree builder must connect
+their clock pins, so each is a balanced sink of the core tree and no
+register is unclocked. They stay off the scan chains, which are stitched
+before the bank exists, and with ``SCE`` low they are outside the shift
+path in every mode.
+
 10 Power
 ========
 
@@ -1165,6 +2122,44 @@ routes, so each change is followed by a new timing run. The power and the
 drop of the window, before and after each change, are recorded in
 ``runs/power.rst`` and ``runs/ir_hotspots.rst``, and the drop map is a
 hand-off view.
+
+10.5 Idle and average power
+---------------------------
+
+Idle power is measured by ``make power-idle`` on the final layout at the
+typical corner with extracted parasitics. The activity comes from a
+simulation of the final netlist (``tests/power/ambd_idle_tb.sv``) in which
+both clocks run, the configuration is loaded, one subframe has been decoded
+and its records drained, and no soft bits arrive, over a window of 10 us.
+The following table gives idle and busy power, and the average over one
+0.617 ms type-1 subframe (70,955 core cycles) with the decoder busy for the
+12,288 cycles that the hits run measures. The average is an estimate,
+because the power-virus window overstates busy power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0
+     - Source
+   * - Idle power
+     - 33.51 mW
+     - 2.55 mW
+     - ``make power-idle``
+   * - Busy power (power-virus window)
+     - 59.97 mW
+     - 38.63 mW
+     - Sign-off power check
+   * - Subframe average (estimate)
+     - 38.09 mW
+     - 8.79 mW
+     - Both figures
+
+In idle, release 1.1 spent 10.2 mW in the clock tree and 23.3 mW in the
+clock pins of its registers. With the clock gates of section 8.4 only the
+trunk of the tree, the free registers and the SRAM clock pins still toggle.
 
 11 Test
 =======
