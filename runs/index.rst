@@ -137,6 +137,24 @@ record says otherwise. Each run has its record beside this file.
      - 
      - 1,622,107
      - ``recovery.rst``
+   * - R14
+     - GDS, partial sign-off
+     - +0.753
+     - 0
+     - +0.137
+     - 
+     - 
+     - 1,634,465
+     - ``reset_tree.rst``
+   * - R15
+     - revision 2.0, SIGNOFF OPEN
+     - +0.571
+     - 0
+     - +0.139
+     - 
+     - 0
+     - 1,583,227
+     - ``signoff_r15.rst``, ``margins.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -175,3 +193,13 @@ R13 is the layout of R10's flow with the repair at global route aimed at
 extracted wires (Recovery of the Repair Buffers). Its cell area is
 605,454 um2, against 616,390 um2 at R10 and 610,805 um2 at R8. Only the
 sign-off checks slack and electrical were run on it.
+
+R14 is the layout of R10's flow with both resets built as designed trees
+and a bank of spare cells (``reset_tree.rst``); 19 sign-off checks, not
+the drop, DRC or LVS, were run on it. R15 is the layout of revision 2.0:
+the gated RTL frozen at commit c82ffdd with the flow of R13 and R14 and the
+balancing of the gated branches. Its whole sign-off run wrote
+``signoff.csv`` and is open on one goal, the spread of the flop clock
+arrivals (``signoff_r15.rst``). R12 also holds the idle power of R15,
+2.54 mW.
+

@@ -273,7 +273,51 @@ summary in 5 s, so ``make power-idle`` takes under 2 minutes with at most
 DEF, adds 25 s and gave the same SPEF as the one in use here, apart from
 its date line.
 
-8 Not Checked
+8 Revision 2.0
+==============
+
+The same script and window on the layout of sign-off run R15, with the
+clock gates of revision 2.0, give the following figures. The engine took
+the pins behind the gates from the activity file, as every pin but 479
+free clock-network pins, which kept their clock's rate and matched the
+file (97.94% of pins annotated).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - R10 (mW)
+     - R15 (mW)
+     - Change
+   * - Clock network
+     - 10.174
+     - 1.834
+     - -82%
+   * - Registers
+     - 23.318
+     - 0.702
+     - -97%
+   * - SRAMs
+     - 0.002
+     - 0.002
+     -
+   * - Logic
+     - 0.020
+     - 0.005
+     -
+   * - Total
+     - 33.513
+     - 2.544
+     - -92%
+
+Idle power is 7.6% of release 1.1's, against the target of a third
+(11.17 mW), and ``make power-idle`` now fails above that target. With the
+power-virus figure of R15 (38.63 mW) the subframe average is estimated at
+8.79 mW, against 38.09 mW for release 1.1. The 398 spare and tie cells,
+which no unit owns, draw 0.094 mW of it.
+
+9 Not Checked
 =============
 
 - Glitch power, since the activity comes from a simulation without delays.
@@ -281,8 +325,7 @@ its date line.
   bus quiet. A host that polls ``STATUS`` in the idle time adds APB power.
 - Busy power, which is taken from the power virus and not measured here.
 - Other corners, and the static drop at idle power.
-- The engine takes clock pins at their SDC clock, which equals the file
-  here. Behind a clock gate the file's rate is lower. If the engine takes
-  such a pin at its clock's rate all the same, the check that every clock
-  pin matches its rate in the file fails, so an overstated clock cannot
-  pass.
+- The engine takes free clock pins at their SDC clock, which equals the
+  file. Should it take a pin behind a clock gate at its clock's rate, the
+  check that every such pin matches its rate in the file fails, so an
+  overstated clock cannot pass.

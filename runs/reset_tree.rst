@@ -9,7 +9,8 @@ routed layout extend the chains. The release then arrives over 4.6 ns at
 the slow corner, more than half the core period. The layout flow now builds
 both synchronized resets as buffer trees of its own after global placement,
 and adds a bank of spare cells after the placement repair. RTL, constraints
-and sign-off configuration are unchanged.
+and sign-off configuration are unchanged. This record is run R14, made on
+the RTL of release 1.1; revision 2.0 keeps the scripts (R15).
 
 1 Changes
 =========
