@@ -12,7 +12,10 @@ this terminal to the MAC processor. The block is one hardened level,
 ``ambd``, in IHP SG13G2, with 12 SRAM macros inside. Its behaviour at the
 ports and registers is given in the AMBD Interface Specification, and its
 construction in the AMBD Design Specification. These notes give what the
-chip team needs to place it, feed it and time it.
+chip team needs to place it, feed it and time it. They describe revision
+2.0, whose views ``make handoff-all`` writes from sign-off run R15; the
+outline, pins and supply taps are those of release 1.1, and where a figure
+of release 1.1 differs it is given beside it.
 
 The core is a 1.6:1 rectangle, long side east to west. The outline was
 frozen at RTL freeze: the die is 2,142.24 x 1,364.58 um and the core
@@ -91,7 +94,8 @@ The block's limit is a static drop of 2% of the supply on each rail at
 1.25 times the power-virus power, which it holds as 1.6% at the power-virus
 power itself. That drop is counted from the taps, taken as ideal sources.
 The following table gives the drop measured inside the block (sign-off run
-R10, ``runs/ir_hotspots.rst``) and the share of the 2% that it uses.
+R15 of revision 2.0, ``runs/signoff_r15.rst``; release 1.1, run R10: VDD
+4.41 mV and VSS 4.59 mV) and the share of the 2% that it uses.
 
 .. list-table::
    :header-rows: 1
@@ -103,24 +107,31 @@ R10, ``runs/ir_hotspots.rst``) and the share of the 2% that it uses.
      - Share of the 2%
      - Left for the chip grid
    * - VDD
-     - 4.41 mV (0.37%)
-     - 5.51 mV (0.46%)
-     - 23%
-     - 18.5 mV (1.54%)
+     - 2.94 mV (0.25%)
+     - 3.68 mV (0.31%)
+     - 15%
+     - 20.3 mV (1.69%)
    * - VSS
-     - 4.59 mV (0.38%)
-     - 5.74 mV (0.48%)
-     - 24%
-     - 18.3 mV (1.52%)
+     - 3.13 mV (0.26%)
+     - 3.91 mV (0.33%)
+     - 16%
+     - 20.1 mV (1.67%)
 
 The drops of the chip grid from its bumps to the taps and of the block add,
 so the chip's budget must leave the block its share, and the chip grid
-should be checked at the block's power-virus current: 60.0 mW in the
-window, 50.0 mA at 1.2 V. The drop map and the per-pin voltages are
-hand-off views.
+should be checked at the block's power-virus current: 38.6 mW in the
+window of revision 2.0, 32.2 mA at 1.2 V (release 1.1: 60.0 mW, 50.0 mA).
+The drop map and the per-pin voltages are hand-off views.
 
-The block holds 6,202 ``sg13g2_decap_8`` and 2,557 ``sg13g2_decap_4``,
-about 0.27 nF, placed in its hot regions and beside its clock buffers. Its
+For the chip's power budget, the block draws 2.54 mW when idle between
+subframes (both clocks running, configuration loaded, no soft bits, typical
+corner) and 38.6 mW in the power-virus window. Averaged over a 0.617 ms
+subframe with the decoder busy for 12,288 of its 70,955 core cycles, it
+draws about 8.8 mW, an estimate that the power-virus window overstates
+(AMBD Design Specification, section 10.5). Release 1.1 drew 33.5 mW idle.
+
+The block holds 6,709 ``sg13g2_decap_8`` and 2,378 ``sg13g2_decap_4``
+in revision 2.0, placed in its hot regions and beside its clock buffers. Its
 dynamic drop was not analysed, and the chip team should not count on the
 decaps for more than local decoupling.
 
@@ -141,6 +152,14 @@ together. What each reset clears is given in the AMBD Interface
 Specification, section 2.2. After a core reset, ``sb_ready`` stays 0 until
 the block has fetched its configuration from the APB registers, so the
 demapper needs no delay after the reset.
+
+Inside, each synchronized reset reaches its flops through a designed
+buffer tree, 5 levels for the core reset and 3 for the APB reset, and every
+flop sees the release in the cycle after the synchronizer's edge (AMBD
+Design Specification, section 8.2). Every idle unit gates its clock through
+one of 69 integrated clock gates (section 8.4 of the same document), so
+the clock current of the block falls when the decoder waits. The clock
+ports see the same load in every state.
 
 6 Port budgets
 ==============
@@ -221,7 +240,29 @@ To test the twelve SRAMs:
 5. Set ``mbist_mode`` to 0 and apply a core reset before functional use,
    because the test overwrites the memories.
 
-8 Status
+7.3 Clock gates
+---------------
+
+Every clock gate of the block has its test enable on ``scan_en``, so all
+gates are open while ``scan_en`` is 1 and every gated register shifts. In
+capture cycles, with ``scan_en`` at 0, each gate follows its functional
+enable, which is formed from registers on the chains. Chip DFT needs no
+control of its own for the gates, and no gate is on a chain.
+
+8 Spare cells
+=============
+
+The base layers hold 299 spare cells and their 99 tie cells for a later
+metal-only ECO, in 40 groups on a 184 um grid over the standard-cell
+region: 2 NAND2, 2 NOR2, an inverter, an A21OI and a MUX2 in each group,
+and a scan flop with reset (``sg13g2_sdfrbpq_1``) in every second one. A
+group is found by name, ``spare_<row>_<column>_<type>_<index>``, and its tie
+cells by ``spare_<row>_<column>_tie_*``. The gates' inputs are tied, the
+flops are clocked by ``clk_core`` with data and scan inputs low and reset
+inactive, and none is on a scan chain (AMBD Design Specification, section
+9.7).
+
+9 Status
 ========
 
 What is signed off, and each open item with its best figure, is stated in
