@@ -515,11 +515,16 @@ def main():
     lef = read_lef(args.lef)
     layout = read_def(args.def_file)
     settings = read_settings(args.config)
+    # The outline is frozen, so the plan and its starting utilization come
+    # from the frozen cell area, as the flow's floorplan takes them; the
+    # netlist's own area is only reported.
     cell_area, macro_area, _ = plan_module.netlist_area(args.netlist, args.lef)
-    data = plan_module.plan(cell_area, macro_area)
+    data = plan_module.plan(plan_module.FROZEN_CELL_AREA, macro_area)
 
     report = Report()
-    core = check_outline(report, layout, data, cell_area, macro_area)
+    core = check_outline(report, layout, data, plan_module.FROZEN_CELL_AREA, macro_area)
+    print(f"info  this netlist's cells fill {100 * (cell_area + macro_area) / ((core[2] - core[0]) * (core[3] - core[1])):.2f}% "
+          f"of the frozen core")
     check_macros(report, layout, data, lef, core)
     check_ports(report, layout, data)
     check_taps(report, layout)
