@@ -155,6 +155,15 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 1,583,227
      - ``signoff_r15.rst``, ``margins.rst``
+   * - R16
+     - clean clone, ``make release``, SIGNOFF FAIL
+     - +0.571
+     - 0
+     - +0.139
+     - 
+     - 0
+     - 1,583,227
+     - ``release.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -202,4 +211,6 @@ balancing of the gated branches. Its whole sign-off run wrote
 ``signoff.csv`` and is open on one goal, the spread of the flop clock
 arrivals (``signoff_r15.rst``). R12 also holds the idle power of R15,
 2.54 mW.
-
+R16 is ``make release`` from a clean clone of commit 0da9d31: the layout
+equals R15's, and the release bars fail on the mutation score of the
+locked testbench and on the open goal (``release.rst``).

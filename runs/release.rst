@@ -1,13 +1,40 @@
-=====================================
-Releases from a Clean Clone (R9, R11)
-=====================================
+==========================================
+Releases from a Clean Clone (R9, R11, R16)
+==========================================
 
 Each release is checked by running ``make signoff`` and then ``make
 handoff-all`` in a clean clone of its commit, with an empty build folder
 and an empty home folder, on this machine, with nothing taken from earlier
-runs. R11 is that run for release 1.1, R9 for release 1.0.
+runs. R11 is that run for release 1.1, R9 for release 1.0. R16 is
+``make release`` for revision 2.0, which did not pass.
 
-1 Release 1.1 (R11)
+1 Revision 2.0 (R16)
+====================
+
+``make release`` ran in a clean clone of commit 0da9d31, which holds the
+layout flow of 7d6680d and the RTL of c82ffdd. It synthesized the RTL,
+built the layout to GDS and ran the whole sign-off at the release bars in
+about 25 minutes. The layout came out equal to R15's: the record check
+compared the main figures with ``runs/signoff.csv`` and passed 19 of 19,
+with setup +0.571234 ns, hold +0.13877 ns, power 38.629 mW, drop 3.128 mV,
+cell area 566,573.6 um2 and 32,247 placed cells, each exactly R15's. The
+verdict was **SIGNOFF FAIL** on two checks, and ``make release`` stopped
+there, before the own checks:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+   FAIL  goals        19 of 20 items passed
+           fail clock_skew_ns: 0.25445 (at most 0.15) [open: ...]
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL ambd (not signed off): 27 passed; failed: mutants, goals
+
+At a release the extra bench does not count, so the mutation check takes
+the locked testbench's 25 of 30, and an open item fails instead of being
+listed. Revision 2.0 is therefore not released (README).
+
+2 Release 1.1 (R11)
 ===================
 
 Release 1.1 is commit c448ab4. ``make signoff`` synthesized the frozen RTL,
@@ -75,7 +102,7 @@ handoff-all``: ``make prove-origin`` was last run on the frozen RTL for
 R8, and ``make timing-record`` and ``make ir-tiles`` were run on R10 in
 the project's folder only.
 
-2 Release 1.0 (R9)
+3 Release 1.0 (R9)
 ==================
 
 Release 1.0 is commit 879da3b. A clean clone of it, with an empty build
