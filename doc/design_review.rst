@@ -247,10 +247,13 @@ run that covers it.
      - The cycle numbers of the start decision differ between sections 6.1,
        6.4 and 6.5 of the specification.
      - Minor
-     - Open. The assertions are written from load conditions, not from cycle
-       numbers, so they do not depend on the figures. The text of sections
-       6.3 to 6.5 is not yet corrected.
-     - Nothing yet
+     - Sections 6.2 to 6.6 now give the cycles of the RTL: start decision
+       at cycle -6 (122 of the previous slot), first read at cycle -4, hit
+       record at 190, end-of-subframe record at 191, mask match at 187. The
+       assertions are written from load conditions, so they never depended
+       on the figures.
+     - Locked testbench runs hits and workload (latency 194, 12,288 cycles
+       a subframe), traced cycle by cycle in a scratch simulation
    * - GR-14
      - The collar gates' drain and closing are exercised only if the mbist
        run lowers the mode, and the decoder's gates were said to stay closed

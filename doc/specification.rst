@@ -557,8 +557,9 @@ cycle, and a size-2 slot would last 129 cycles, giving
 
 The branch-metric unit therefore holds a two-row buffer. The last row of
 pass 2 is read at cycle 102, so the bank is idle from cycle 103. The next
-candidate's first rows are read at cycles 124 and 125 of the current slot,
-while best-4 runs, and a slot is 128 cycles at both sizes.
+candidate's first row is read at cycle 124 of the current slot, and at
+size 2 its second at cycle 125, while best-4 runs, and a slot is 128 cycles
+at both sizes.
 
 6.3 Latency and throughput
 --------------------------
@@ -572,9 +573,9 @@ margin of 86 cycles covers pipeline stages that timing closure may add. The hits
 A subframe of 96 candidates takes 96 x 128 = 12,288 cycles between
 end-of-subframe records, against the limit of 12,300. The margin of 12
 cycles is less than one tenth of a slot, so the decoder must change banks
-and subframes without a bubble. The first reads of the next subframe's
-candidate 0 fall at cycles 124 and 125 of the current subframe's last slot,
-as for any other candidate.
+and subframes without a bubble. The start of the next subframe's candidate
+0 is decided at cycle 122 of the current subframe's last slot, and its one
+read falls at cycle 124, as for any other size-1 candidate.
 
 When the decoder is idle, the first read follows a subframe's ``sb_last``
 by H = 6 cycles. Ingest raises ``bank_full`` 3 cycles after the edge that
@@ -592,9 +593,11 @@ candidate's hit and for its subframe's end-of-subframe record. A stalled
 result port therefore delays the start of a candidate but does not stop one
 that has started, and a write cannot meet a full FIFO.
 
-The start of a candidate is decided before its first read, at about cycle
-116 of the previous slot. The candidate two places earlier has posted by
-then, at cycle 195 of its own slot, which is cycle 67 of the previous one.
+The start of a candidate is decided at its cycle -6, which is cycle 122 of
+the previous slot, and its first read follows at cycle -4. The candidate two
+places earlier has posted by then. Its hit is written at cycle 190 of its
+own slot and its end-of-subframe record at cycle 191, which is cycle 63 of
+the previous one.
 At most one started candidate is still open, with at most one hit and one
 end-of-subframe record to come. The rule therefore asks for at most four
 free entries, and with ``res_ready`` at 1 the decoder runs at full rate.
@@ -611,9 +614,10 @@ A 64-unit subframe arrives in 64 x 48 = 3,072 cycles, and its decoding takes
 12,288 cycles. In back-to-back traffic the other bank is therefore always
 full before the decoder needs it, and ingest waits for a free bank with
 ``sb_ready`` at 0 for about 9,216 cycles of each subframe. The first
-candidate of the next bank needs its ``bank_full`` at cycle 116 of the last
-slot. If it is not yet set, the decoder goes idle and starts 3 cycles after
-it rises.
+candidate of the next bank needs its ``bank_full`` at cycle 122 of the last
+slot. If it is not yet set, the decoder goes idle, decides the start in the
+first cycle in which it is set, and samples the first read 3 cycles after
+the edge that raises it.
 
 6.6 Configuration snapshot
 --------------------------
@@ -626,8 +630,9 @@ for a free bank keeps the values of its acceptance (AMBD Design Review,
 DR-10). The set also receives the sequence number and, at ``sb_last``, the
 unit count U.
 
-The last candidate of a subframe reaches its mask match 63 to 67 cycles
-into the next subframe, after its bank has been released and possibly
+The last candidate of a subframe reaches its mask match at cycle 187 of
+its slot, 59 cycles into the next subframe, and its end-of-subframe record
+is written 4 cycles later, after its bank has been released and possibly
 refilled with a new snapshot. Each candidate therefore carries its ID set
 through the pipeline to the mask match, and the scheduler keeps U, the
 sequence number and the hit count until the subframe's end-of-subframe
