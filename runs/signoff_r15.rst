@@ -138,6 +138,12 @@ free registers at the slow corner and within 42 ps at the fast corner, the
 enables' slack at +0.68 ns (setup) and +0.33 ns (hold) or more, and each
 SRAM read path with its latencies and CRPR.
 
+Registers behind a gate held open by a constant enable can fall out of a
+timer's view. Here every gate's enable is live in the functional mode, the
+record's sessions find a clock at every register pin (no sink is
+unclocked), and the flow's last timing report (``make final-timing``,
++0.5686 ns) agrees with sign-off's setup slack (+0.5712 ns) within 2.6 ps.
+
 The spread of the flop arrivals misses the revision's target. Three
 layouts were tried: gated branches balanced to within 30 ps of the free
 registers' mean (0.243 ns), the same with the tree built to a skew bound
