@@ -31,6 +31,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# The spread of the register clock arrivals is narrowed first, on the
+# extracted wires, so that the repairs below see the final tree
+source $::env(AMBD_FLOW)/clock_skew_eco.tcl
+
 # Cells that the repairs before routing sized up on paths with slack to spare
 # are sized down again, now that the wires are extracted. The estimates at
 # global route read the deep sort paths of the best-4 unit up to 0.9 ns low,

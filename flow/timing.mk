@@ -22,3 +22,12 @@ TIMING_MODES = func shift mbist
 # Hold margin at the fast corner, for the repairs before routing and for the
 # repair on the routed layout. SRAM inputs need it.
 HOLD_SLACK_MARGIN = 0.1
+
+# Register clock spread after routing (flow/clock_skew_eco.tcl): narrowed on
+# the extracted wires to 0.12 ns at the slow corner, 30 ps inside the
+# revision's 0.15 for the rerouting of the changed nets, keeping setup slack
+# of 0.60 ns (0.10 over the goal) and clock slew of 0.15 ns at the slow
+# corner (about 100 ps at the typical corner, where the limit is 150 ps)
+CLOCK_SKEW_TARGET      = 0.12
+CLOCK_SKEW_SETUP_FLOOR = 0.60
+CLOCK_SKEW_MAX_SLEW    = 0.15
