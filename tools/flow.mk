@@ -106,9 +106,13 @@ $(FLOW_OUT)/place/ambd.v: $(FLOW_RESULTS)/3_place.odb
 # runs between detailed routing and fill, and the stock fill, final report
 # and GDS merge then run on its database as a flow variant.
 ECO_WORK = $(FLOW_WORK)/eco
+# The clock-tree cells' tile and limit, as the tree stage spreads them
+CLOCK_TILE_SETTINGS := $(shell sed -n 's/^export \(CLOCK_TILE\(_LIMIT\)\?\) *= *\([0-9.]*\) *$$/\1=\3/p' $(FLOW_CONFIG))
 ECO_ENV  = SLOW_LIBS="$(CORNER_LIBS_slow)" FAST_LIBS="$(CORNER_LIBS_fast)" \
            PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 AMBD_FLOW=$(abspath flow) ECO_DIR=$(abspath $(ECO_WORK)) \
            CAP_SCALE_slow=$(CAP_SCALE_slow) CAP_SCALE_fast=$(CAP_SCALE_fast) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+           CLOCK_SKEW_TARGET=$(CLOCK_SKEW_TARGET) CLOCK_SKEW_SETUP_FLOOR=$(CLOCK_SKEW_SETUP_FLOOR) \
+           CLOCK_SKEW_MAX_SLEW=$(CLOCK_SKEW_MAX_SLEW) $(CLOCK_TILE_SETTINGS) \
            MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
            FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
 
@@ -125,7 +129,8 @@ $(ECO_WORK)/route_%.spef: $(ECO_WORK)/route.spef
 	grep -q '^\*C_UNIT 1 PF$$' $<
 	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(CAP_SCALE_$*) PF/' $< > $@
 
-$(ECO_WORK)/repaired.odb: $(ECO_WORK)/route_slow.spef $(ECO_WORK)/route_fast.spef flow/eco_hold.tcl flow/rc_corners.tcl
+$(ECO_WORK)/repaired.odb: $(ECO_WORK)/route_slow.spef $(ECO_WORK)/route_fast.spef flow/eco_hold.tcl flow/rc_corners.tcl \
+                          flow/clock_skew_eco.tcl flow/timing.mk $(FLOW_CONFIG)
 	$(ECO_ENV) ODB_IN=$(FLOW_RESULTS)/5_2_route.odb SDC_IN=$(FLOW_RESULTS)/1_2_yosys.sdc ODB_OUT=$@ \
 	  SPEF_SLOW=$(ECO_WORK)/route_slow.spef SPEF_FAST=$(ECO_WORK)/route_fast.spef \
 	  $(LAYPNR) -threads $(ECO_THREADS) -exit flow/eco_hold.tcl > $(ECO_WORK)/eco_hold.log 2>&1 \
