@@ -13,7 +13,7 @@ this terminal to the MAC processor. The block is one hardened level,
 ports and registers is given in the AMBD Interface Specification, and its
 construction in the AMBD Design Specification. These notes give what the
 chip team needs to place it, feed it and time it. They describe revision
-2.0, whose views ``make handoff-all`` writes from sign-off run R15; the
+2.0, whose views ``make handoff-all`` writes from sign-off run R17; the
 outline, pins and supply taps are those of release 1.1, and where a figure
 of release 1.1 differs it is given beside it.
 
@@ -94,7 +94,7 @@ The block's limit is a static drop of 2% of the supply on each rail at
 1.25 times the power-virus power, which it holds as 1.6% at the power-virus
 power itself. That drop is counted from the taps, taken as ideal sources.
 The following table gives the drop measured inside the block (sign-off run
-R15 of revision 2.0, ``runs/signoff_r15.rst``; release 1.1, run R10: VDD
+R17 of revision 2.0, ``runs/signoff_r17.rst``; release 1.1, run R10: VDD
 4.41 mV and VSS 4.59 mV) and the share of the 2% that it uses.
 
 .. list-table::
@@ -123,7 +123,7 @@ should be checked at the block's power-virus current: 38.6 mW in the
 window of revision 2.0, 32.2 mA at 1.2 V (release 1.1: 60.0 mW, 50.0 mA).
 The drop map and the per-pin voltages are hand-off views.
 
-For the chip's power budget, the block draws 2.54 mW when idle between
+For the chip's power budget, the block draws 2.59 mW when idle between
 subframes (both clocks running, configuration loaded, no soft bits, typical
 corner) and 38.6 mW in the power-virus window. Averaged over a 0.617 ms
 subframe with the decoder busy for 12,288 of its 70,955 core cycles, it

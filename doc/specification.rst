@@ -1664,7 +1664,7 @@ estimated wires.
    other (the soft-bit, FIFO and survivor capture gates and the 12
    memory-test collar gates), is moved onto that SRAM's own branch of the
    tree where a net within the limits below exists (12 of the 22 in the
-   release 2.0 layout, run R15; the others stay where the tree builder put
+   revision 2.0 layout, runs R15 and R17; the others stay where the tree builder put
    them). Its clock pin joins the ancestor of the SRAM's leaf net whose
    arrival leaves the gated registers nearest the mean arrival of the free
    registers without being later, one level higher while the wire leaves
@@ -1688,10 +1688,34 @@ estimated wires.
    one at a time, until it is within 20 ps or one more cell would leave it
    further off.
 
-In the release 2.0 layout the gated branches lie within -116 to +133 ps of
-the free registers at the slow corner and within 42 ps at the fast corner,
-and the spread of all flop arrivals is 0.254 ns at the slow corner against
-the revision's 0.15 ns, which is open (README).
+These steps work on estimated wires, and after routing the branches drift
+apart again: in the layout of run R15, which ended with step 3, the
+spread of the register arrivals was 0.254 ns on the core clock and 0.237
+ns on the APB clock at the slow corner. A fourth step therefore runs on
+the routed layout, before the hold repair on extracted wires
+(``flow/clock_skew_eco.tcl``). For each clock it reads every register's
+clock arrival on the extracted wires at the slow corner, as the mean of
+its early and late arrival, and narrows their spread to 0.12 ns:
+
+4. The latest register's leaf buffer, or one of the two buffers above it,
+   takes the size (``sg13g2_buf_1`` to ``sg13g2_buf_16``) that makes that
+   leaf earliest, while it finds one. Then each gate or buffer whose
+   registers all come earlier than the latest arrival less 0.12 ns takes a
+   ``sg13g2_buf_1`` or ``sg13g2_buf_2`` delay cell ahead of it, or a
+   buffer a size, whichever brings them nearest the middle of that window,
+   largest branches first; then each leaf still early does the same. No
+   change may take a register's setup slack below the smaller of its own
+   and 0.60 ns, nor its clock slew above the larger of its own and 0.15 ns
+   at the slow corner. Buffers above a gate or an SRAM clock pin are not
+   changed, so the gates' enables and the SRAM read paths keep their
+   clock. A delay cell goes into a 50 um tile that holds fewer than four
+   clock-tree cells (gates counted), as the tree stage spreads them, and
+   changed cells are legalized and fixed before the hold repair.
+
+In the revision 2.0 layout (run R17) step 4 resizes 135 tree buffers and
+adds 54 delay cells. The spread of the register arrivals is then 0.127 ns
+on the core clock and 0.133 ns on the APB clock at the slow corner,
+against the revision's 0.15 ns.
 
 The timing record of each layout (``make timing-record``) gives, for every
 gate, its flops, their mean insertion against the free registers of its
@@ -2151,7 +2175,7 @@ because the power-virus window overstates busy power.
      - Source
    * - Idle power
      - 33.51 mW
-     - 2.55 mW
+     - 2.59 mW
      - ``make power-idle``
    * - Busy power (power-virus window)
      - 59.97 mW
@@ -2159,7 +2183,7 @@ because the power-virus window overstates busy power.
      - Sign-off power check
    * - Subframe average (estimate)
      - 38.09 mW
-     - 8.79 mW
+     - 8.83 mW
      - Both figures
 
 In idle, release 1.1 spent 10.2 mW in the clock tree and 23.3 mW in the
