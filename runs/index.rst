@@ -164,6 +164,15 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 1,583,227
      - ``release.rst``
+   * - R17
+     - revision 2.0, SIGNOFF PASS (not a release)
+     - +0.593
+     - 0
+     - +0.136
+     - 
+     - 0
+     - 
+     - ``signoff_r17.rst``, ``margins.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -214,3 +223,10 @@ arrivals (``signoff_r15.rst``). R12 also holds the idle power of R15,
 R16 is ``make release`` from a clean clone of commit 0da9d31: the layout
 equals R15's, and the release bars fail on the mutation score of the
 locked testbench and on the open goal (``release.rst``).
+R17 is the layout of R15 with the register clock spread narrowed after
+routing (AMBD Design Specification, section 8.4.3, step 4; flow of commit
+815f766). Its whole sign-off run wrote ``signoff.csv`` and gave SIGNOFF
+PASS, every goal met (``signoff_r17.rst``); at the release bars it still
+fails on the locked testbench's mutation score. Its placed area was not
+read; its cell area is 567,082 um2. R12 also holds its idle power, 2.59
+mW.

@@ -1,8 +1,9 @@
 =================================
-R15 Where the Margin Sits
+R17 Where the Margin Sits
 =================================
 
-The layout of sign-off run R15, revision 2.0 with its clock gates, was timed once more, mode by mode, to
+The layout of sign-off run R17, revision 2.0 with its clock gates and the
+clock spread narrowed after routing, was timed once more, mode by mode, to
 record where its time goes, how the two resets meet recovery and removal,
 and what the clock trees look like. ``make timing-record`` runs the
 place-and-route tool's timer once for each mode (func, shift, mbist) at the
@@ -18,26 +19,30 @@ more than 5 ps from the sign-off run's.
 
 The worst setup paths at the slow corner are still SRAM reads into the
 capture registers of the memory-test collars: the SRAM's access time takes
-about 6.75 ns of the 8.70 ns period, and the worst keeps +0.569 ns (soft-bit
-SRAM 3 into its collar). Section 5 of the record gives each SRAM's worst
+about 6.75 ns of the 8.70 ns period, and the worst keeps +0.591 ns (soft-bit
+SRAM 5 into its collar). Section 5 of the record gives each SRAM's worst
 read path with its launch and capture latency and common-path credit. The
-worst hold paths at the fast corner lie at +0.139 ns since the hold repair
-on the routed layout. The enables of the 69 clock gates keep at least
-+0.68 ns of setup (``u_ingest.u_snap_gate``) and +0.33 ns of hold.
+worst hold paths at the fast corner lie at +0.133 ns (result FIFO outputs
+against the port's hold budget) since the hold repair on the routed
+layout. The enables of the 69 clock gates keep at least +1.09 ns of setup
+(``u_ingest.u_snap_gate``) and +0.33 ns of hold.
 
 Neither reset is among the five worst paths of any mode. Both now reach
 their flops through the designed trees of the AMBD Design Specification,
-section 8.2: the core reset through 5 levels, with recovery +5.71 ns at
-the slow corner and removal +0.64 ns at the fast corner, where R10's
+section 8.2: the core reset through 5 levels, with recovery +5.76 ns at
+the slow corner and removal +0.66 ns at the fast corner, where R10's
 repair chains of 5 to 36 levels gave +2.14 ns and +0.50 ns. In the shift
 mode both resets are held inactive by case analysis and have no checks.
 
-The gated branches lie within -116 to +133 ps of the free registers of
-their clock at the slow corner and within 42 ps at the fast corner
-(record, section 4). The spread of the core clock's flop arrivals is
-0.255 ns at the slow corner (sign-off's figure 0.254 ns, against R10's
-0.131 ns and the revision's 0.15 ns) and 0.100 ns at the fast corner, with
-a mean insertion of 1.828 ns at the slow corner. The clock-pin slew stays
+After the clock spread was narrowed on the routed layout (AMBD Design
+Specification, section 8.4.3, step 4), the gated branches lie within -42
+to +91 ps of the free registers of their clock at the slow corner and
+within 38 ps at the fast corner (record, section 4). The spread of the
+core clock's flop arrivals is 0.127 ns at the slow corner (R15: 0.255 ns;
+R10: 0.131 ns; the revision's target 0.15 ns) and 0.073 ns at the fast
+corner, with a mean insertion of 1.864 ns at the slow corner; the APB
+clock's is 0.133 ns at the slow corner. Sign-off's figure, the larger of
+the two, is 0.133 ns. The clock-pin slew stays
 far below the limits of sign-off's clocks check.
 
 2 Not measured

@@ -317,6 +317,12 @@ power-virus figure of R15 (38.63 mW) the subframe average is estimated at
 8.79 mW, against 38.09 mW for release 1.1. The 398 spare and tie cells,
 which no unit owns, draw 0.094 mW of it.
 
+On the layout of sign-off run R17, where the clock spread is narrowed
+after routing with 54 more delay cells and 135 resized tree buffers, the
+same script gives 2.588 mW: clock network 1.879 mW, registers 0.702 mW,
+SRAMs 0.002 mW and logic 0.005 mW. The subframe average is then estimated
+at 8.83 mW.
+
 9 Not Checked
 =============
 
