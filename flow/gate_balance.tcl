@@ -237,7 +237,23 @@ foreach gate $gates {
   }
   set apart [expr {[mean_arrival $sinks] - $free($clock)}]
   set old_net $start_net
-  if {[get_full_name $old_net] eq [get_full_name $chosen]} continue
+  if {[get_full_name $old_net] eq [get_full_name $chosen]} {
+    set on_branch [lsearch -exact [lmap entry $ancestors { get_full_name [lindex $entry 0] }] [get_full_name $old_net]]
+    if {$on_branch >= 0} {
+      puts [format "gate_balance: %s is already on the branch of %s, %d levels above its leaf" \
+              [get_full_name $gate] [get_full_name $macro] $on_branch]
+      continue
+    }
+    puts [format "gate_balance: %s stays off the branch of %s; the branch above its leaf, level, loads, driver, arrival against %.3f ns:" \
+            [get_full_name $gate] [get_full_name $macro] $target]
+    for {set up 0} {$up < [llength $ancestors]} {incr up} {
+      set net [lindex $ancestors $up 0]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      puts [format "gate_balance:   %d %s %d %s %.3f" $up [get_full_name $net] [llength [net_loads_of $net]] \
+              [get_property [get_property $driver instance] ref_name] [lindex $ancestors $up 1]]
+    }
+    continue
+  }
   incr moved
   puts [format "gate_balance: %s joins %s, %d levels above the leaf of %s (subtree %.3f ns, %+.1f ps from the free registers)" \
           [get_full_name $gate] [get_full_name $chosen] $level [get_full_name $macro] $subtree [expr {$apart * 1000}]]
