@@ -161,8 +161,9 @@ run that covers it.
      - The capture and collar gates are the stated exception. After the tree
        they join their SRAM's own branch, at the ancestor net that balances
        their registers against the free ones, where such a net is within
-       the fanout and drive limits (section 8.4.3). In run R15, 10 of the 22
-       found none and are open.
+       the fanout and drive limits (section 8.4.3). In runs R15 and R17, 19
+       of the 24 such gates (the survivor's two included) sit on their
+       SRAM's branch and 5 found no net; those are open.
      - Gate balancing log of the tree stage, timing record sections 4 and 5
    * - GR-3
      - A capture gate drives 32 or 64 flops through at least one buffer

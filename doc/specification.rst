@@ -1507,9 +1507,10 @@ the same rule with one gate each, so every one of the 12 macros has one
 collar gate, and each soft-bit and FIFO macro has one more for its read
 capture. The SRAM clocks themselves stay ungated.
 
-These 22 gates take their clock from their macro's own branch of the tree,
-as section 8.4.3 describes, so that each read path keeps a common clock
-path.
+These 22 gates, and the survivor memory's two capture gates of section
+8.4.1, take their clock from their macro's own branch of the tree where
+the balancing of section 8.4.3 finds a net, so that each read path keeps a
+common clock path.
 
 The following table gives the share of core or APB cycles in which each
 gate is open, in two runs of the testbench.
@@ -1663,9 +1664,17 @@ estimated wires.
 1. Each gate whose registers capture the read data of one SRAM, and of no
    other (the soft-bit, FIFO and survivor capture gates and the 12
    memory-test collar gates), is moved onto that SRAM's own branch of the
-   tree where a net within the limits below exists (12 of the 22 in the
-   revision 2.0 layout, runs R15 and R17; the others stay where the tree builder put
-   them). Its clock pin joins the ancestor of the SRAM's leaf net whose
+   tree where a net within the limits below exists. In the revision 2.0
+   layout (runs R15 and R17) 12 of these 24 gates move; 7 already sit on
+   their SRAM's branch, two or three levels above its leaf, where the tree
+   builder put them; 5 stay off it (the collar gates of soft-bit SRAMs 0
+   and 2 and the capture gates of soft-bit SRAMs 0, 2 and 3), since the
+   one net at the level their registers need is driven by ``sg13g2_buf_1``
+   or already drives 8 pins. The log of the tree stage lists each of them
+   with the loads, driver and arrival of every net above its SRAM's leaf.
+   A climb of four levels in place of three put 22 of the 24 on their
+   branch in a trial layout, but its SRAM read paths lost setup (+0.400
+   ns against the goal of +0.50 ns), so the limit stays at three. Its clock pin joins the ancestor of the SRAM's leaf net whose
    arrival leaves the gated registers nearest the mean arrival of the free
    registers without being later, one level higher while the wire leaves
    them later by over 20 ps, and at most three levels above the leaf. The

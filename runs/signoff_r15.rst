@@ -132,7 +132,10 @@ SRAM clock net up its branch, moved four late gates a net higher and put 8
 delay cells ahead of early gates. The other 10 capture gates found no net
 on their SRAM's branch within three levels of the leaf that had room under
 the fanout limit and a driver of at least ``buf_4``, and stay where the
-tree builder put them. The timing record (``runs/timing_record.rst``,
+tree builder put them. (Correction, from the tree stage's log with the
+diagnostics added for R17: there are 24 such gates, and 7 of the 10 that
+did not move already sat on their SRAM's branch, so 5 are off it;
+``runs/signoff_r17.rst``, section 2.) The timing record (``runs/timing_record.rst``,
 sections 4 and 5) gives each gated branch within -116 to +133 ps of the
 free registers at the slow corner and within 42 ps at the fast corner, the
 enables' slack at +0.68 ns (setup) and +0.33 ns (hold) or more, and each

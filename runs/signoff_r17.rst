@@ -178,10 +178,20 @@ included, with at most 4 in any 50 um tile. The worst clock-pin slew is
 The gated branches now lie within -42 to +91 ps of the free registers of
 their clock at the slow corner and within 38 ps at the fast corner, and
 the gate enables keep at least +1.09 ns of setup and +0.34 ns of hold
-(``runs/timing_record.rst``, section 4). 12 of the 22 gates that capture
-SRAM read data sit on their SRAM's branch, as in R15; the other 10 stay
-where the tree builder put them (project row ``sram_capture_gates`` in
-``signoff/pending``).
+(``runs/timing_record.rst``, section 4).
+
+The tree stage's log now names, for each gate that captures SRAM read data
+and does not move, whether it already sits on its SRAM's branch, and
+otherwise the loads, driver and arrival of each net above the SRAM's leaf;
+the database it writes is unchanged (same checksum). Of the 24 such gates
+(the 22 of the periphery and the survivor memory's two), 12 move onto
+their SRAM's branch, 7 already sit on it two or three levels above the
+leaf, and 5 stay off it (project row ``sram_capture_gates`` in
+``signoff/pending``). The R15 record and the documents until now gave 10
+of 22 off their branch, which was a miscount. A trial layout with a climb
+of four levels in place of three put 22 of the 24 on their branch, but its
+setup slack was +0.400 ns at the slow corner (SRAM 4 into its collar),
+below the goal of +0.50 ns, with 954 hold buffers; it was not kept.
 
 3 Resets, power and drop
 ========================
