@@ -173,6 +173,15 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 
      - ``signoff_r17.rst``, ``margins.rst``
+   * - R18
+     - clean clone, ``make release``, SIGNOFF FAIL
+     - +0.593
+     - 0
+     - +0.136
+     - 
+     - 0
+     - 
+     - ``release.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -229,4 +238,6 @@ routing (AMBD Design Specification, section 8.4.3, step 4; flow of commit
 PASS, every goal met (``signoff_r17.rst``); at the release bars it still
 fails on the locked testbench's mutation score. Its placed area was not
 read; its cell area is 567,082 um2. R12 also holds its idle power, 2.59
-mW.
+mW. R18 is ``make release`` from a clean clone of commit c9f7510: the
+layout equals R17's, every goal passes, and the release bars fail only on
+the mutation score of the locked testbench (``release.rst``).

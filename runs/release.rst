@@ -1,12 +1,43 @@
-==========================================
-Releases from a Clean Clone (R9, R11, R16)
-==========================================
+===============================================
+Releases from a Clean Clone (R9, R11, R16, R18)
+===============================================
 
 Each release is checked by running ``make signoff`` and then ``make
 handoff-all`` in a clean clone of its commit, with an empty build folder
 and an empty home folder, on this machine, with nothing taken from earlier
-runs. R11 is that run for release 1.1, R9 for release 1.0. R16 is
-``make release`` for revision 2.0, which did not pass.
+runs. R11 is that run for release 1.1, R9 for release 1.0. R16 and R18
+are ``make release`` for revision 2.0, which did not pass.
+
+0 Revision 2.0 (R18)
+====================
+
+``make release`` ran in a clean clone of commit c9f7510, which holds the
+flow of 815f766 (the clock spread narrowed after routing) and the RTL of
+c82ffdd, with an empty build folder and an empty home folder. It built the
+layout to GDS and ran the whole sign-off at the release bars in 21
+minutes. The layout came out equal to R17's: its DEF is byte for byte the
+one that ``make final`` builds in the project's folder, and the record
+check compared the main figures with ``runs/signoff.csv`` and passed 19 of
+19 (setup +0.593005 ns, hold +0.135538 ns, power 38.627 mW, drop 3.128 mV,
+cell area 567,081.6 um2, 32,310 placed cells, each R17's). Every goal
+passed, the clock spread included (0.1333 ns against 0.15). The verdict
+was **SIGNOFF FAIL** on one check, and ``make release`` stopped there,
+before the own checks:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   PASS  goals        20 of 20 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL ambd (not signed off): 28 passed; failed: mutants
+
+The survivors are those of R16: the skid buffer's second entry, a collar's
+last-read flag, a clock gate's test enable inverted, an address bit of a
+soft-bit SRAM, and the memory-test controller's drain delay. The extra
+bench catches the collar and address mutants in a sign-off run, but does
+not count at a release. Revision 2.0 is therefore still not released
+(README).
 
 1 Revision 2.0 (R16)
 ====================
