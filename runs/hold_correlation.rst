@@ -177,6 +177,17 @@ the fast corner). Setup at the slow corner reads +0.6281 ns in the flow
 and +0.6307 ns at sign-off, hold in shift +0.1196 and +0.1199 ns, and the
 repair on the routed layout added 230 hold cells.
 
+The layout of sign-off run R17 (revision 2.0, ``runs/signoff_r17.rst``)
+was compared by its worst slacks only: the flow's report (``make
+final-timing``) against sign-off's figures, each mode at the slow and fast
+corner. Setup reads +0.5913 and +0.5930 ns at the slow corner in func and
+mbist, +7.5846 and +7.5853 ns in shift; hold at the fast corner +0.1328 and
++0.1355 ns in every mode; setup at the fast corner +2.1504 and +2.1501 ns
+(func, mbist) and +8.2846 and +8.2846 ns (shift); hold at the slow corner
++0.3853 and +0.3848 ns. The two agree within 2.8 ps everywhere. The slack
+at ``sb_ready`` alone, which is no longer the worst fast-corner setup
+path, was not compared.
+
 4 Not done
 ==========
 
