@@ -184,9 +184,15 @@ corner. Setup reads +0.5913 and +0.5930 ns at the slow corner in func and
 mbist, +7.5846 and +7.5853 ns in shift; hold at the fast corner +0.1328 and
 +0.1355 ns in every mode; setup at the fast corner +2.1504 and +2.1501 ns
 (func, mbist) and +8.2846 and +8.2846 ns (shift); hold at the slow corner
-+0.3853 and +0.3848 ns. The two agree within 2.8 ps everywhere. The slack
-at ``sb_ready`` alone, which is no longer the worst fast-corner setup
-path, was not compared.
++0.3853 and +0.3848 ns. The two agree within 2.8 ps everywhere. At
+``sb_ready`` alone (func mode, read with the flow's timer from the same
+DEF and SPEF), the flow reads less than sign-off: setup +2.4591 against
++2.5108 ns and hold +0.1461 against +0.1972 ns at the fast corner, setup
++2.0372 against +2.1322 ns and hold +0.4360 against +0.5299 ns at the slow
+corner, 51 to 95 ps on both sides of the check. The two timers take the
+reference register's latency of the port budget on different sides of the
+check, as at R8; the flow's reading is the smaller one, and both are far
+from their limits.
 
 4 Not done
 ==========
