@@ -189,10 +189,11 @@ mbist, +7.5846 and +7.5853 ns in shift; hold at the fast corner +0.1328 and
 DEF and SPEF), the flow reads less than sign-off: setup +2.4591 against
 +2.5108 ns and hold +0.1461 against +0.1972 ns at the fast corner, setup
 +2.0372 against +2.1322 ns and hold +0.4360 against +0.5299 ns at the slow
-corner, 51 to 95 ps on both sides of the check. The two timers take the
-reference register's latency of the port budget on different sides of the
-check, as at R8; the flow's reading is the smaller one, and both are far
-from their limits.
+corner, 51 to 95 ps on both sides of the check. The cause was not traced
+on R17; at R8 the difference came from the reference register's latency
+of the port budget, which the two timers take on different sides of the
+check. The flow's reading is the smaller one, and both are far from their
+limits.
 
 4 Not done
 ==========
