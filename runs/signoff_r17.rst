@@ -217,5 +217,18 @@ score, and it catches 25 of the 30 drawn mutants (bar 26). The extra bench
 (``tests/bench/ambd_extra_tb.sv``) catches the SRAM address and collar
 mutants; the three left change no port (README, Revision 2.0). This holds
 revision 2.0 back, and is the project row ``mutants_at_release`` of
-``signoff/pending``. Dynamic drop was not analysed, and the kit's extra
-DRC rules and density were not run.
+``signoff/pending``. Dynamic drop was not analysed, and density was not
+checked.
+
+The kit's extra DRC rules, which sign-off leaves out for a design of over
+10,000 cells, were run once on this layout's GDS: ``signoff run
+build/extra_cfg/ambd.toml --only drc --out build/signoff/drc_extra``, with
+a copy of ``signoff/ambd.toml`` that differs only in ``extra_rules =
+true`` under ``[decks]`` (the copy is not committed). It took 27.5
+minutes and passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1648 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
