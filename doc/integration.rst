@@ -60,6 +60,14 @@ sign-off run, with a README that lists each file.
      - Static drop of VDD and VSS at the power-virus power, with the taps
        as sources
 
+The GDS holds no metal or active fill. The kit's density rules, run once
+on the revision 2.0 layout (run R17), fail on the bare block: global
+Activ, Metal1 to Metal4 density under 35%, and Metal2 to Metal4 coverage
+under 25% in several 800 x 800 um windows. The chip's fill must bring the
+block's area to those densities; the block's timing and drop were signed
+off without fill, so fill inside its outline adds capacitance that its
+sign-off did not see.
+
 3 Pins
 ======
 

@@ -217,8 +217,7 @@ score, and it catches 25 of the 30 drawn mutants (bar 26). The extra bench
 (``tests/bench/ambd_extra_tb.sv``) catches the SRAM address and collar
 mutants; the three left change no port (README, Revision 2.0). This holds
 revision 2.0 back, and is the project row ``mutants_at_release`` of
-``signoff/pending``. Dynamic drop was not analysed, and density was not
-checked.
+``signoff/pending``. Dynamic drop was not analysed.
 
 The kit's extra DRC rules, which sign-off leaves out for a design of over
 10,000 cells, were run once on this layout's GDS: ``signoff run
@@ -232,3 +231,22 @@ minutes and passed:
    PASS  drc          3 of 3 items passed, 1648 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
            note: density was not checked
+
+The kit's density rules were run the same way (a copy with ``density =
+true`` under ``[decks]``, ``--out build/signoff/drc_density``, 18.4
+minutes) and fail on 8 of 11 items, since the GDS holds no fill:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 11 items passed, 1104 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+           fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.'
+           fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.'
+           fail rule/M2Fil.h: 8 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+           fail rule/M3.j: 1 of '5.17. M3.j: Min. global Metal3 density [%]: 35.00.'
+           fail rule/M3Fil.h: 4 of '5.18. M3Fil.h: Min. Metal3 and Metal3:filler coverage ratio ...: 25.00'
+           fail rule/M4.j: 1 of '5.17. M4.j: Min. global Metal4 density [%]: 35.00.'
+           fail rule/M4Fil.h: 7 of '5.18. M4Fil.h: Min. Metal4 and Metal4:filler coverage ratio ...: 25.00'
+
+The block is handed over without fill, and the integration notes (section
+2) say so; fill was not added or timed in this revision.
