@@ -117,7 +117,8 @@ export CTS_CLUSTER_SIZE       = 8
 export CLOCK_TILE       = 50
 export CLOCK_TILE_LIMIT = 4
 # Gates that capture an SRAM's read data join that SRAM's branch at most
-# three levels above its leaf, gated branches later than the free registers
+# three levels above its leaf, or else the SRAM's clock pins join the
+# gate's net or one above it; gated branches later than the free registers
 # by over 20 ps take their clock a net higher, and earlier ones get delay
 # cells ahead of their gate (flow/gate_balance.tcl)
 export GATE_BALANCE_PS  = 20

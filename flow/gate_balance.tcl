@@ -111,6 +111,7 @@ set tolerance [expr {$::env(GATE_BALANCE_PS) / 1000.0}]
 
 # Liberty's fanout limit, which binds clock nets too
 set fanout_limit 8
+set ::fanout_limit $fanout_limit
 
 proc remove_dangling {net} {
   while {[llength [net_loads_of $net]] == 0} {
@@ -184,6 +185,8 @@ puts [format "gate_balance: free registers at %.3f ns (clk_core), %.3f ns (clk_a
 # trunk to gates beside the SRAMs slowed the whole tree. The branch it left
 # is removed where nothing else hangs on it.
 set moved 0
+set capture_gates {}
+set off_branch {}
 foreach gate $gates {
   set sinks [gated_sinks $gate]
   set registers [lsort -unique [lmap sink $sinks { get_property $sink instance }]]
@@ -196,6 +199,7 @@ foreach gate $gates {
   if {[llength $macros] != 1} continue
 
   set macro [get_cells [lindex $macros 0]]
+  dict lappend capture_gates [get_full_name $macro] $gate
   set macro_pin [lindex [lmap pin [get_pins -of_objects $macro] {
     if {![string match */A_CLK [get_full_name $pin]] && ![string match */B_CLK [get_full_name $pin]]} continue
     set pin
@@ -252,6 +256,7 @@ foreach gate $gates {
       puts [format "gate_balance:   %d %s %d %s %.3f" $up [get_full_name $net] [llength [net_loads_of $net]] \
               [get_property [get_property $driver instance] ref_name] [lindex $ancestors $up 1]]
     }
+    dict lappend off_branch [get_full_name $macro] $gate
     continue
   }
   incr moved
@@ -273,6 +278,106 @@ foreach gate $gates {
   }
 }
 puts "gate_balance: $moved gates moved onto their SRAMs' branches"
+
+# ---------------------------------------------------------------------------
+# SRAMs beside their gates
+# ---------------------------------------------------------------------------
+
+# Nets of the clock path above a pin, nearest first, through the tree's
+# buffers
+proc clock_nets_up {pin} {
+  set nets {}
+  set driver [net_driver $pin]
+  while {[llength $driver] == 1} {
+    set instance [get_property $driver instance]
+    if {$instance eq "" || ![is_repeater $instance]} break
+    lappend nets [get_full_name [get_nets -of_objects $driver]]
+    set driver [net_driver [lindex [input_pins $instance] 0]]
+  }
+  return $nets
+}
+
+# The level above the SRAM's clock net at which a gate's clock path meets
+# the SRAM's (0: the gate hangs on the SRAM's own net or below it), or -1
+proc meet_level {sram_nets gate} {
+  set gate_nets [clock_nets_up [pin_named $gate CLK]]
+  for {set up 0} {$up < [llength $sram_nets]} {incr up} {
+    if {[lsearch -exact $gate_nets [lindex $sram_nets $up]] >= 0} { return $up }
+  }
+  return -1
+}
+
+# The level at which a gate meets an SRAM's clock, the worst over the
+# SRAM's clock pins, or -1 where one of them shares no net with it
+proc sram_meet {macro gate} {
+  set meet 0
+  foreach pin [get_pins -of_objects $macro] {
+    if {![string match *_CLK [get_full_name $pin]]} continue
+    set level [meet_level [clock_nets_up $pin] $gate]
+    if {$level < 0} { return -1 }
+    set meet [expr {max($meet, $level)}]
+  }
+  return $meet
+}
+
+# Where a gate finds no net on its SRAM's branch, the SRAM comes to the
+# gate instead: all its clock pins (the functional and the memory-test
+# clock, which the tree builder may put on different leaves) join the
+# gate's clock net, or the nearest net above it with a strong driver and
+# room below the fanout limit, such that every capture gate of that SRAM
+# then meets the SRAM's clock at most GATE_CLIMB_LEVELS above the SRAM's
+# net. The SRAM is then clocked about as early as the gate, some 0.5 ns
+# before its capture registers: its read paths gain that setup, and its
+# input paths, with nanoseconds to spare, lose it.
+proc sram_to_gates {macro_name try_gates all_gates} {
+  set macro [get_cells $macro_name]
+  set pins [lmap pin [get_pins -of_objects $macro] {
+    if {![string match *_CLK [get_full_name $pin]]} continue
+    set pin
+  }]
+  set old_names [lsort -unique [lmap pin $pins { get_full_name [get_nets -of_objects $pin] }]]
+  set before [lmap pin $pins { format %.3f [arrival $pin] }]
+  set chosen ""
+  foreach gate $try_gates {
+    set gate_net [get_full_name [get_nets -of_objects [pin_named $gate CLK]]]
+    foreach name [concat [list $gate_net] [clock_nets_up [pin_named $gate CLK]]] {
+      set net [get_nets $name]
+      set already [llength [lmap pin $pins { if {[get_full_name [get_nets -of_objects $pin]] ne $name} continue; set pin }]]
+      if {[llength [net_loads_of $net]] + [llength $pins] - $already > $::fanout_limit || ![strong_driver $net]} continue
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      set sram_nets [concat [list $name] [clock_nets_up [lindex [input_pins [get_property $driver instance]] 0]]]
+      set worst 0
+      foreach other $all_gates {
+        set meet [meet_level $sram_nets $other]
+        if {$meet < 0 || $meet > $::env(GATE_CLIMB_LEVELS)} { set worst -1; break }
+        set worst [expr {max($worst, $meet)}]
+      }
+      if {$worst < 0} continue
+      set chosen $name
+      break
+    }
+    if {$chosen ne ""} break
+  }
+  if {$chosen eq ""} {
+    puts "gate_balance: $macro_name finds no net beside its gates ([join [lmap gate $try_gates { get_full_name $gate }] {, }])"
+    return 0
+  }
+  foreach pin $pins { move_pin $pin [get_nets $chosen] }
+  estimate_parasitics -placement
+  puts [format "gate_balance: %s joins %s beside its gates (%s): %.3f ns, was %s ns; its capture gates meet it at most %d levels above" \
+          [join [lmap pin $pins { get_full_name $pin }] ", "] $chosen \
+          [join [lmap gate $try_gates { get_full_name $gate }] ", "] [arrival [lindex $pins 0]] [join $before /] $worst]
+  foreach old_name $old_names {
+    if {$old_name ne $chosen} { remove_dangling [get_nets $old_name] }
+  }
+  return 1
+}
+
+set joined 0
+dict for {macro_name off_gates} $off_branch {
+  incr joined [sram_to_gates $macro_name $off_gates [dict get $capture_gates $macro_name]]
+}
+puts "gate_balance: $joined SRAMs joined their capture gates' nets"
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins
@@ -436,3 +541,58 @@ foreach gate $gates {
           [get_full_name $gate] [llength $sinks] [expr {$apart * 1000}] $count]
 }
 puts "gate_balance: $added delay cells ahead of the gates"
+
+# ---------------------------------------------------------------------------
+# SRAMs beside their gates, again
+# ---------------------------------------------------------------------------
+
+# Step 3 may take a capture gate further up, and the tree builder may have
+# hung an SRAM's memory-test clock pin on another leaf than its functional
+# one. Each SRAM with a capture gate that now meets one of its clock pins
+# more than GATE_CLIMB_LEVELS above comes to its gates as above, the
+# furthest gate tried first.
+set joined 0
+dict for {macro_name all_gates} $capture_gates {
+  set macro [get_cells $macro_name]
+  set far {}
+  foreach gate $all_gates {
+    set meet [sram_meet $macro $gate]
+    if {$meet < 0} { set meet 99 }
+    if {$meet > $::env(GATE_CLIMB_LEVELS)} { lappend far [list $meet $gate] }
+  }
+  if {![llength $far]} continue
+  set try [lmap entry [lsort -integer -decreasing -index 0 $far] { lindex $entry 1 }]
+  incr joined [sram_to_gates $macro_name $try $all_gates]
+}
+puts "gate_balance: $joined more SRAMs joined their capture gates' nets"
+
+# ---------------------------------------------------------------------------
+# Branch record
+# ---------------------------------------------------------------------------
+
+# For each gate that captures one SRAM's read data, the level above the
+# SRAM's leaf net at which the gate's clock path meets the SRAM's, counted
+# on the SRAM's side and the worst over its clock pins (0: the gate hangs
+# on the SRAM's own leaf net, or below it). Log only.
+set on_branch 0
+set capture_count 0
+foreach gate $gates {
+  set macros {}
+  foreach sink [gated_sinks $gate] {
+    set macro [captured_macro [get_property $sink instance]]
+    if {$macro ne ""} { lappend macros [get_full_name $macro] }
+  }
+  set macros [lsort -unique $macros]
+  if {[llength $macros] != 1} continue
+  incr capture_count
+  set macro [get_cells [lindex $macros 0]]
+  set meet [sram_meet $macro $gate]
+  set depth 0
+  foreach pin [get_pins -of_objects $macro] {
+    if {[string match *_CLK [get_full_name $pin]]} { set depth [expr {max($depth, [llength [clock_nets_up $pin]])}] }
+  }
+  if {$meet >= 0 && $meet <= $::env(GATE_CLIMB_LEVELS)} { incr on_branch }
+  puts [format "gate_balance: branch %-45s %-38s meets %2d of %2d levels above the SRAM's leaf" \
+          [get_full_name $gate] [get_full_name $macro] $meet $depth]
+}
+puts "gate_balance: $on_branch of $capture_count SRAM-capture gates meet their SRAM's clock within $::env(GATE_CLIMB_LEVELS) levels above its leaf"
