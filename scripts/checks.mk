@@ -14,9 +14,9 @@ GDS_IF_MISSING = $(if $(wildcard $(TM2_GDS)),,$(TM2_GDS))
 TM2_CHECK = $(PYTHON_EXE) scripts/check_tm2.py
 
 OWN_CHECKS = check-scan check-scan-fault check-xprop check-xprop-fault check-tm2 check-tm2-fault \
-             reset-tree reset-tree-fault power-idle power-idle-fault
+             reset-tree reset-tree-fault power-idle power-idle-fault sram-branch sram-branch-fault
 
-.PHONY: check-tm2 check-tm2-fault reset-tree reset-tree-fault own-checks
+.PHONY: check-tm2 check-tm2-fault reset-tree reset-tree-fault sram-branch sram-branch-fault own-checks
 
 # ---------------------------------------------------------------------------
 # TopMetal2 wide-line spacing
@@ -84,6 +84,45 @@ reset-tree-fault: $(RESET_INPUTS)
 	else \
 	  cat $(CHECK_DIR)/reset/fault.txt; \
 	  echo "reset-tree-fault: the longer branch failed the check, as it must"; \
+	fi
+
+# ---------------------------------------------------------------------------
+# SRAM capture gates on their SRAM's branch
+# ---------------------------------------------------------------------------
+
+BRANCH_DEF    ?= $(FLOW_OUT)/final/ambd.def
+BRANCH_LEVELS  = 3
+BRANCH_GATES   = 24
+
+branch_check = LIB_FILES="$(CORNER_LIBS_slow)" LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(BRANCH_DEF) \
+  MAX_LEVELS=$(BRANCH_LEVELS) EXPECT_GATES=$(BRANCH_GATES) REPORT_FILE=$(1) $(2) \
+  openroad -no_init -exit scripts/sram_branch.tcl > $(1:.txt=.log) 2>&1
+
+# Each gate that captures one SRAM's read data meets that SRAM's clock at
+# most three levels above the SRAM's net (AMBD Design Specification,
+# section 8.4.3)
+sram-branch: $(if $(wildcard $(BRANCH_DEF)),,$(BRANCH_DEF))
+	@mkdir -p $(CHECK_DIR)/branch
+	@rm -f $(CHECK_DIR)/branch/branch.txt
+	@$(call branch_check,$(CHECK_DIR)/branch/branch.txt); status=$$?; \
+	if [ ! -s $(CHECK_DIR)/branch/branch.txt ]; then \
+	  tail -5 $(CHECK_DIR)/branch/branch.log; echo "sram-branch: no figures"; exit 1; \
+	fi; \
+	cat $(CHECK_DIR)/branch/branch.txt; \
+	test $$status -eq 0 && grep -q '^sram-branch: PASS' $(CHECK_DIR)/branch/branch.txt
+
+# The same layout with soft-bit SRAM 0's clock pins on a leaf that its
+# gates meet four or more levels up must fail
+sram-branch-fault: $(if $(wildcard $(BRANCH_DEF)),,$(BRANCH_DEF))
+	@mkdir -p $(CHECK_DIR)/branch
+	@rm -f $(CHECK_DIR)/branch/fault.txt
+	@if $(call branch_check,$(CHECK_DIR)/branch/fault.txt,FAULT_SRAM=u_softbuf.u_sram0.u_macro); then \
+	  cat $(CHECK_DIR)/branch/fault.txt; echo "sram-branch-fault: the moved SRAM passed the check"; exit 1; \
+	elif ! grep -q 'u_softbuf.u_sram0.u_macro .*FAIL' $(CHECK_DIR)/branch/fault.txt 2>/dev/null; then \
+	  tail -5 $(CHECK_DIR)/branch/fault.log; echo "sram-branch-fault: the check stopped before measuring"; exit 1; \
+	else \
+	  grep -E 'FAIL|capture gates' $(CHECK_DIR)/branch/fault.txt; \
+	  echo "sram-branch-fault: the moved SRAM failed the check, as it must"; \
 	fi
 
 # ---------------------------------------------------------------------------
