@@ -186,7 +186,6 @@ puts [format "gate_balance: free registers at %.3f ns (clk_core), %.3f ns (clk_a
 # is removed where nothing else hangs on it.
 set moved 0
 set capture_gates {}
-set gate_sram {}
 set off_branch {}
 foreach gate $gates {
   set sinks [gated_sinks $gate]
@@ -201,7 +200,6 @@ foreach gate $gates {
 
   set macro [get_cells [lindex $macros 0]]
   dict lappend capture_gates [get_full_name $macro] $gate
-  dict set gate_sram [get_full_name $gate] [get_full_name $macro]
   set macro_pin [lindex [lmap pin [get_pins -of_objects $macro] {
     if {![string match */A_CLK [get_full_name $pin]] && ![string match */B_CLK [get_full_name $pin]]} continue
     set pin
@@ -504,21 +502,9 @@ foreach gate $gates {
     move_pin $clock_pin $upper
     estimate_parasitics -placement
     set higher [expr {[mean_arrival $sinks] - $free($clock)}]
-    # A capture gate climbs no higher than GATE_CLIMB_LEVELS above the
-    # place where it meets its SRAM, so that the read path keeps its common
-    # clock path; it then stays late
-    set apart_sram 0
-    if {[dict exists $gate_sram [get_full_name $gate]]} {
-      set meet [sram_meet [get_cells [dict get $gate_sram [get_full_name $gate]]] $gate]
-      set apart_sram [expr {$meet < 0 || $meet > $::env(GATE_CLIMB_LEVELS)}]
-    }
-    if {abs($higher) >= abs($apart) || $apart_sram} {
+    if {abs($higher) >= abs($apart)} {
       move_pin $clock_pin [get_nets $net_name]
       estimate_parasitics -placement
-      if {$apart_sram} {
-        puts [format "gate_balance: %s stays %+.1f ps late: one net higher it would leave its SRAM's branch" \
-                [get_full_name $gate] [expr {$apart * 1000}]]
-      }
       break
     }
     set apart $higher
@@ -565,38 +551,7 @@ puts "gate_balance: $added delay cells ahead of the gates"
 # one. Each SRAM with a capture gate that now meets one of its clock pins
 # more than GATE_CLIMB_LEVELS above comes to its gates as above, the
 # furthest gate tried first.
-proc gather_clock_pins {macro all_gates} {
-  set first ""
-  foreach pin [get_pins -of_objects $macro] {
-    if {[string match */A_CLK [get_full_name $pin]] || [string match */B_CLK [get_full_name $pin]]} { set first $pin; break }
-  }
-  if {$first eq ""} { return 0 }
-  set net [get_nets -of_objects $first]
-  set name [get_full_name $net]
-  set others [lmap pin [get_pins -of_objects $macro] {
-    if {![string match *_CLK [get_full_name $pin]]} continue
-    if {[get_full_name [get_nets -of_objects $pin]] eq $name} continue
-    set pin
-  }]
-  if {![llength $others]} { return 0 }
-  if {[llength [net_loads_of $net]] + [llength $others] > $::fanout_limit || ![strong_driver $net]} { return 0 }
-  set old [lmap pin $others { get_full_name [get_nets -of_objects $pin] }]
-  foreach pin $others { move_pin $pin $net }
-  foreach gate $all_gates {
-    set meet [sram_meet $macro $gate]
-    if {$meet < 0 || $meet > $::env(GATE_CLIMB_LEVELS)} {
-      foreach pin $others old_name $old { move_pin $pin [get_nets $old_name] }
-      return 0
-    }
-  }
-  estimate_parasitics -placement
-  puts "gate_balance: [join [lmap pin $others { get_full_name $pin }] {, }] joins $name beside [get_full_name $first]"
-  foreach old_name [lsort -unique $old] { remove_dangling [get_nets $old_name] }
-  return 1
-}
-
 set joined 0
-set gathered 0
 dict for {macro_name all_gates} $capture_gates {
   set macro [get_cells $macro_name]
   set far {}
@@ -606,13 +561,10 @@ dict for {macro_name all_gates} $capture_gates {
     if {$meet > $::env(GATE_CLIMB_LEVELS)} { lappend far [list $meet $gate] }
   }
   if {![llength $far]} continue
-  # The memory-test clock pin first joins the functional one's net, where
-  # that has room and suffices
-  if {[gather_clock_pins $macro $all_gates]} { incr gathered; continue }
   set try [lmap entry [lsort -integer -decreasing -index 0 $far] { lindex $entry 1 }]
   incr joined [sram_to_gates $macro_name $try $all_gates]
 }
-puts "gate_balance: $gathered SRAMs' clock pins gathered on one net, $joined more SRAMs joined their capture gates' nets"
+puts "gate_balance: $joined more SRAMs joined their capture gates' nets"
 
 # ---------------------------------------------------------------------------
 # Branch record
