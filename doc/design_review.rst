@@ -161,10 +161,17 @@ run that covers it.
      - The capture and collar gates are the stated exception. After the tree
        they join their SRAM's own branch, at the ancestor net that balances
        their registers against the free ones, where such a net is within
-       the fanout and drive limits (section 8.4.3). In runs R15 and R17, 19
-       of the 24 such gates (the survivor's two included) sit on their
-       SRAM's branch and 5 found no net; those are open.
-     - Gate balancing log of the tree stage, timing record sections 4 and 5
+       the fanout and drive limits; where none is, the SRAM's clock pins
+       join the gate's net or one above it (section 8.4.3). In run R19 all
+       24 such gates (the survivor's two included) meet their SRAM's
+       functional and memory-test clock within three levels above the
+       SRAM's net, 8 of them on the SRAM's own net. In R17 13 did. Soft-bit
+       SRAMs 3 to 5 share less clock path with their capture registers than
+       in R17 (common-path credit 0.071 against 0.116 ns at the slow
+       corner), with +0.97 ns or more of setup on their read paths.
+     - ``make sram-branch`` on the final layout, which fails above three
+       levels; gate balancing log of the tree stage; timing record
+       sections 4 and 5
    * - GR-3
      - A capture gate drives 32 or 64 flops through at least one buffer
        level, so on the SRAM's leaf net its registers would be clocked about

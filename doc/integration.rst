@@ -13,7 +13,7 @@ this terminal to the MAC processor. The block is one hardened level,
 ports and registers is given in the AMBD Interface Specification, and its
 construction in the AMBD Design Specification. These notes give what the
 chip team needs to place it, feed it and time it. They describe revision
-2.0, whose views ``make handoff-all`` writes from sign-off run R17; the
+2.0, whose views ``make handoff-all`` writes from sign-off run R19; the
 outline, pins and supply taps are those of release 1.1, and where a figure
 of release 1.1 differs it is given beside it.
 
@@ -102,7 +102,7 @@ The block's limit is a static drop of 2% of the supply on each rail at
 1.25 times the power-virus power, which it holds as 1.6% at the power-virus
 power itself. That drop is counted from the taps, taken as ideal sources.
 The following table gives the drop measured inside the block (sign-off run
-R17 of revision 2.0, ``runs/signoff_r17.rst``; release 1.1, run R10: VDD
+R19 of revision 2.0, ``runs/signoff_r19.rst``; release 1.1, run R10: VDD
 4.41 mV and VSS 4.59 mV) and the share of the 2% that it uses.
 
 .. list-table::
@@ -115,25 +115,25 @@ R17 of revision 2.0, ``runs/signoff_r17.rst``; release 1.1, run R10: VDD
      - Share of the 2%
      - Left for the chip grid
    * - VDD
-     - 2.94 mV (0.25%)
-     - 3.68 mV (0.31%)
-     - 15%
+     - 2.98 mV (0.25%)
+     - 3.73 mV (0.31%)
+     - 16%
      - 20.3 mV (1.69%)
    * - VSS
-     - 3.13 mV (0.26%)
-     - 3.91 mV (0.33%)
+     - 3.11 mV (0.26%)
+     - 3.89 mV (0.32%)
      - 16%
-     - 20.1 mV (1.67%)
+     - 20.1 mV (1.68%)
 
 The drops of the chip grid from its bumps to the taps and of the block add,
 so the chip's budget must leave the block its share, and the chip grid
-should be checked at the block's power-virus current: 38.6 mW in the
+should be checked at the block's power-virus current: 38.7 mW in the
 window of revision 2.0, 32.2 mA at 1.2 V (release 1.1: 60.0 mW, 50.0 mA).
 The drop map and the per-pin voltages are hand-off views.
 
-For the chip's power budget, the block draws 2.59 mW when idle between
+For the chip's power budget, the block draws 2.57 mW when idle between
 subframes (both clocks running, configuration loaded, no soft bits, typical
-corner) and 38.6 mW in the power-virus window. Averaged over a 0.617 ms
+corner) and 38.7 mW in the power-virus window. Averaged over a 0.617 ms
 subframe with the decoder busy for 12,288 of its 70,955 core cycles, it
 draws about 8.8 mW, an estimate that the power-virus window overstates
 (AMBD Design Specification, section 10.5). Release 1.1 drew 33.5 mW idle.

@@ -1657,56 +1657,94 @@ changed by optimization, and because one gate for each enable keeps the
 assertions, the equivalence proof and the power count per gate. The
 largest group is the ACS array's 640 flops.
 
-After the tree is built, the flow (``flow/gate_balance.tcl``) takes three
-scripted steps before timing repair, all measured at the slow corner on
-estimated wires.
+After the tree is built, the flow (``flow/gate_balance.tcl``) takes the
+following scripted steps before timing repair, all measured at the slow
+corner on estimated wires. A capture gate here is a gate whose registers
+capture the read data of one SRAM, and of no other: the soft-bit, FIFO
+and survivor capture gates and the 12 memory-test collar gates, 24 in
+all. It meets its SRAM at level N when its clock path and the path to
+each of the SRAM's clock pins (the functional and the memory-test clock)
+first share a net N levels above the SRAM's own clock net; level 0 means
+that the gate hangs on the SRAM's net or below it.
 
-1. Each gate whose registers capture the read data of one SRAM, and of no
-   other (the soft-bit, FIFO and survivor capture gates and the 12
-   memory-test collar gates), is moved onto that SRAM's own branch of the
-   tree where a net within the limits below exists. In the revision 2.0
-   layout (runs R15 and R17) 12 of these 24 gates move; 7 already sit on
-   their SRAM's branch, two or three levels above its leaf, where the tree
-   builder put them; 5 stay off it (the collar gates of soft-bit SRAMs 0
-   and 2 and the capture gates of soft-bit SRAMs 0, 2 and 3), since the
-   one net at the level their registers need is driven by ``sg13g2_buf_1``
-   or already drives 8 pins. The log of the tree stage lists each of them
-   with the loads, driver and arrival of every net above its SRAM's leaf.
-   A climb of four levels in place of three put 22 of the 24 on their
-   branch in a trial layout, but its SRAM read paths lost setup (+0.400
-   ns against the goal of +0.50 ns), so the limit stays at three. Its clock pin joins the ancestor of the SRAM's leaf net whose
-   arrival leaves the gated registers nearest the mean arrival of the free
-   registers without being later, one level higher while the wire leaves
-   them later by over 20 ps, and at most three levels above the leaf. The
-   read path from each SRAM into these registers therefore shares its clock
-   path with the SRAM down to that net. Higher up, the wires from the trunk
-   to gates beside the SRAMs slowed the whole tree (setup +0.49 ns in a
+1. Each capture gate moves onto its SRAM's own branch where a net within
+   the limits below exists. Its clock pin joins the ancestor of the
+   SRAM's leaf net whose arrival leaves the gated registers nearest the
+   mean arrival of the free registers without being later, one level
+   higher while the wire leaves them later by over 20 ps, and at most
+   three levels above the leaf. Higher up, the wires from the trunk to
+   gates beside the SRAMs slowed the whole tree (setup +0.49 ns in a
    trial layout). A gate joins no net that already drives 8 pins, the
    Liberty fanout limit, nor a net whose driver is weaker than
    ``sg13g2_buf_4``, and a branch that a move leaves without loads is
    removed.
-2. Each SRAM clock net that arrives later than the mean arrival at the
-   registers capturing that SRAM's data climbs its own branch, one ancestor
-   at a time, until it is no later, within the same fanout limit. The read
-   paths are the worst of the block, and the SRAM's input paths have
-   nanoseconds of setup to spare.
-3. Each gated branch whose registers come later than the free registers
+2. Where a capture gate finds no such net (the one net at the level its
+   registers need is driven by ``sg13g2_buf_1`` or already drives 8
+   pins), the SRAM comes to the gate instead: all its clock pins join the
+   gate's clock net, or the nearest net above it with a strong driver and
+   room under the fanout limit, such that every capture gate of that SRAM
+   then meets it at most three levels up. The SRAM is then clocked about
+   as early as its gate, 0.3 to 1.1 ns before its capture registers: its
+   read paths gain that setup, and its input paths, which had 2.6 ns or
+   more of setup to spare at the slow corner (run R17), lose it (in run
+   R19 the least is +1.89 ns, into soft-bit SRAM 2).
+3. Each SRAM clock net that arrives later than the mean arrival at the
+   registers capturing that SRAM's data climbs its own branch, one
+   ancestor at a time, until it is no later, within the same fanout
+   limit. The read paths are the worst paths into these registers, and
+   the SRAM's input paths have nanoseconds of setup to spare.
+4. Each gated branch whose registers come later than the free registers
    of their clock by more than 20 ps takes its clock one net higher while
    that brings it nearer, within the same limits. Each that comes earlier
    by more than 20 ps gets ``sg13g2_buf_1`` delay cells ahead of its gate,
    one at a time, until it is within 20 ps or one more cell would leave it
    further off.
+5. Step 4 may take a capture gate higher, and the tree builder may hang an
+   SRAM's memory-test clock pin on another leaf than its functional one.
+   Each SRAM with a capture gate that now meets it more than three levels
+   up comes to its gates as in step 2, the furthest gate tried first. The
+   log then lists each capture gate's level.
+
+In the revision 2.0 layout of run R19, step 1 moves 12 capture gates and
+finds 7 already on their SRAM's branch; step 2 brings soft-bit SRAMs 0, 2
+and 3 to their gates and step 5 soft-bit SRAMs 1, 4 and 5. All 24 capture
+gates then meet their SRAM within three levels on the final layout, 8 of
+them at level 0, 3 at level 1, 3 at level 2 and 10 at level 3 (``make
+sram-branch``, which fails above three levels). The layout of run R17,
+which had steps 1, 3 and 4 alone, had 13 of the 24 within three levels by
+the same measure (4 at level 4 and 7 at level 5); its record counted a
+gate as on the branch wherever it hung on an ancestor of the SRAM's
+functional clock pin, without the memory-test pin.
+
+Soft-bit SRAMs 4 and 5 hang in R19 on a trunk net one level below the
+root, beside their gates, which step 4 had taken there. Their read paths
+then share less clock path with their capture registers, and their
+common-path credit at the slow corner is 0.071 ns, against 0.116 ns in
+R17; the same holds for SRAM 3, whose capture gate climbs one net above
+it in step 4. Their setup slack is +0.97 to +1.59 ns, against +0.59 to
++0.71 ns in R17. Two other forms were tried and not kept. With a climb in
+step 4 that stops three levels above the SRAM (commit c080bbf, run R20),
+SRAMs 4 and 5 stayed on their leaves and their credit rose to 0.131 ns,
+but one leaf buffer then drove the four gates of both SRAMs over 300 um of
+wire, and the drop map's hot-spot rule named 2 L tiles there (local drop
+0.815 mV against a bar of 0.658 mV). With the SRAM's clock pins following
+a climbing gate one net up, the core clock's spread after routing was
+0.160 ns, over the revision's 0.15 ns. A climb of four levels in place of
+three in step 1 put more gates on their branch in a trial layout of R17's
+flow, but its SRAM read paths lost setup (+0.400 ns against the goal of
++0.50 ns), so that limit stays at three.
 
 These steps work on estimated wires, and after routing the branches drift
-apart again: in the layout of run R15, which ended with step 3, the
-spread of the register arrivals was 0.254 ns on the core clock and 0.237
-ns on the APB clock at the slow corner. A fourth step therefore runs on
+apart again: in the layout of run R15, which ended with the balancing of
+step 4, the spread of the register arrivals was 0.254 ns on the core
+clock and 0.237 ns on the APB clock at the slow corner. A last step
+therefore runs on
 the routed layout, before the hold repair on extracted wires
 (``flow/clock_skew_eco.tcl``). For each clock it reads every register's
 clock arrival on the extracted wires at the slow corner, as the mean of
 its early and late arrival, and narrows their spread to 0.12 ns:
 
-4. The latest register's leaf buffer, or one of the two buffers above it,
+6. The latest register's leaf buffer, or one of the two buffers above it,
    takes the size (``sg13g2_buf_1`` to ``sg13g2_buf_16``) that makes that
    leaf earliest, while it finds one. Then each gate or buffer whose
    registers all come earlier than the latest arrival less 0.12 ns takes a
@@ -1721,10 +1759,11 @@ its early and late arrival, and narrows their spread to 0.12 ns:
    clock-tree cells (gates counted), as the tree stage spreads them, and
    changed cells are legalized and fixed before the hold repair.
 
-In the revision 2.0 layout (run R17) step 4 resizes 135 tree buffers and
-adds 54 delay cells. The spread of the register arrivals is then 0.127 ns
-on the core clock and 0.133 ns on the APB clock at the slow corner,
-against the revision's 0.15 ns.
+In the revision 2.0 layout (run R19) step 6 resizes 135 tree buffers and
+adds 61 delay cells. The spread of the register arrivals is then 0.144 ns
+on the core clock and 0.137 ns on the APB clock at the slow corner,
+against the revision's 0.15 ns (R17, before steps 2 and 5: 0.127 and
+0.133 ns).
 
 The timing record of each layout (``make timing-record``) gives, for every
 gate, its flops, their mean insertion against the free registers of its
@@ -2180,19 +2219,19 @@ because the power-virus window overstates busy power.
 
    * - Figure
      - Release 1.1
-     - Release 2.0
+     - Revision 2.0 (run R19)
      - Source
    * - Idle power
      - 33.51 mW
-     - 2.59 mW
+     - 2.57 mW
      - ``make power-idle``
    * - Busy power (power-virus window)
      - 59.97 mW
-     - 38.63 mW
+     - 38.67 mW
      - Sign-off power check
    * - Subframe average (estimate)
      - 38.09 mW
-     - 8.83 mW
+     - 8.82 mW
      - Both figures
 
 In idle, release 1.1 spent 10.2 mW in the clock tree and 23.3 mW in the

@@ -182,6 +182,24 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 
      - ``release.rst``
+   * - R19
+     - revision 2.0, SIGNOFF PASS (not a release)
+     - +0.769
+     - 0
+     - +0.131
+     - 
+     - 0
+     - 
+     - ``signoff_r19.rst``, ``margins.rst``
+   * - R20
+     - revision 2.0 trial, SIGNOFF PASS, 2 L tiles (not kept)
+     - +0.715
+     - 0
+     - +0.133
+     - 
+     - 0
+     - 
+     - ``signoff_r19.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -241,3 +259,15 @@ read; its cell area is 567,082 um2. R12 also holds its idle power, 2.59
 mW. R18 is ``make release`` from a clean clone of commit c9f7510: the
 layout equals R17's, every goal passes, and the release bars fail only on
 the mutation score of the locked testbench (``release.rst``).
+R19 is the layout of R17's flow with each gate that captures an SRAM's
+read data brought within three levels of that SRAM's clock, where need be
+by moving the SRAM's clock pins to the gate (AMBD Design Specification,
+section 8.4.3, steps 2 and 5; flow of commit f57922f, which commit 6d77828
+restores). Its whole sign-off run wrote ``signoff.csv`` and gave SIGNOFF
+PASS, every goal met, and ``make own-checks`` passed 12 of 12, the new
+``make sram-branch`` included (``signoff_r19.rst``); at the release bars
+it still fails on the locked testbench's mutation score. Its cell area is
+566,528 um2; R12 also holds its idle power, 2.57 mW. R20 is the layout of
+commit c080bbf, which stopped capture gates from climbing more than three
+levels above their SRAM: its whole sign-off passed, but ``make ir-tiles``
+named 2 L tiles, so it was not kept (``signoff_r19.rst``, section 2).

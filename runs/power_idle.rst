@@ -323,6 +323,11 @@ same script gives 2.588 mW: clock network 1.879 mW, registers 0.702 mW,
 SRAMs 0.002 mW and logic 0.005 mW. The subframe average is then estimated
 at 8.83 mW.
 
+On the layout of sign-off run R19, where the clock pins of six soft-bit
+SRAMs move to their capture gates' branches, the same script gives
+2.568 mW: clock network 1.858 mW, registers 0.703 mW, SRAMs 0.002 mW and
+logic 0.005 mW. The subframe average is then estimated at 8.82 mW.
+
 9 Not Checked
 =============
 
