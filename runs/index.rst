@@ -200,6 +200,24 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 
      - ``signoff_r19.rst``
+   * - R21
+     - clean clone, ``make release``, SIGNOFF FAIL
+     - +0.769
+     - 0
+     - +0.131
+     - 
+     - 0
+     - 
+     - ``release.rst``
+   * - R22
+     - clean clone, ``make release``, SIGNOFF FAIL
+     - +0.769
+     - 0
+     - +0.131
+     - 
+     - 0
+     - 
+     - ``release.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -271,3 +289,8 @@ it still fails on the locked testbench's mutation score. Its cell area is
 commit c080bbf, which stopped capture gates from climbing more than three
 levels above their SRAM: its whole sign-off passed, but ``make ir-tiles``
 named 2 L tiles, so it was not kept (``signoff_r19.rst``, section 2).
+R21 and R22 are ``make release`` from clean clones of commits 6d77828 and
+ab93156: both layouts equal R19's byte for byte; R22 fails the release
+bars only on the locked testbench's mutation score, and R21, whose commit
+still held R17's figures in ``signoff.csv``, also on the record check of
+the setup slack (``release.rst``).

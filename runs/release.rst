@@ -1,14 +1,47 @@
-===============================================
-Releases from a Clean Clone (R9, R11, R16, R18)
-===============================================
+=========================================================
+Releases from a Clean Clone (R9, R11, R16, R18, R21, R22)
+=========================================================
 
 Each release is checked by running ``make signoff`` and then ``make
 handoff-all`` in a clean clone of its commit, with an empty build folder
 and an empty home folder, on this machine, with nothing taken from earlier
-runs. R11 is that run for release 1.1, R9 for release 1.0. R16 and R18
-are ``make release`` for revision 2.0, which did not pass.
+runs. R11 is that run for release 1.1, R9 for release 1.0. R16, R18, R21
+and R22 are ``make release`` for revision 2.0, which did not pass.
 
-0 Revision 2.0 (R18)
+0 Revision 2.0 (R21, R22)
+=========================
+
+``make release`` ran in a clean clone of commit ab93156, which holds the
+flow of f57922f (the capture gates brought within three levels of their
+SRAM's clock) and the RTL of c82ffdd, with an empty build folder and an
+empty home folder (R22). It built the layout to GDS and ran the whole
+sign-off at the release bars in 20 minutes. The layout came out equal to
+R19's: its DEF is byte for byte the one that ``make final`` builds in the
+project's folder, and the record check compared the main figures with
+``runs/signoff.csv`` and passed 19 of 19 (setup +0.76898 ns, hold
++0.13079 ns, power 38.673 mW, drop 3.111 mV, cell area 566,528 um2,
+32,016 placed cells, each R19's). Every goal passed, the clock spread
+included (0.1438 ns against 0.15). The verdict was **SIGNOFF FAIL** on
+one check, and ``make release`` stopped there, before the own checks:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   PASS  goals        20 of 20 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL ambd (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+
+The survivors are those of R18. R21 was the same run from a clean clone
+of commit 6d77828, the flow of ab93156 with the figures of R17 still in
+``runs/signoff.csv``: its layout was the same, byte for byte, and it
+failed the record check on the setup slack as well (0.76898 ns against
+R17's 0.59301 ns, allowed 0.174 ns), besides the mutation score. The lock
+check had nothing to compare in either clone, which holds no lock beside
+it; in the project's folder it passed in R19. Revision 2.0 is therefore
+still not released (README).
+
+1 Revision 2.0 (R18)
 ====================
 
 ``make release`` ran in a clean clone of commit c9f7510, which holds the
@@ -39,7 +72,7 @@ bench catches the collar and address mutants in a sign-off run, but does
 not count at a release. Revision 2.0 is therefore still not released
 (README).
 
-1 Revision 2.0 (R16)
+2 Revision 2.0 (R16)
 ====================
 
 ``make release`` ran in a clean clone of commit 0da9d31, which holds the
@@ -65,7 +98,7 @@ At a release the extra bench does not count, so the mutation check takes
 the locked testbench's 25 of 30, and an open item fails instead of being
 listed. Revision 2.0 is therefore not released (README).
 
-2 Release 1.1 (R11)
+3 Release 1.1 (R11)
 ===================
 
 Release 1.1 is commit c448ab4. ``make signoff`` synthesized the frozen RTL,
@@ -133,7 +166,7 @@ handoff-all``: ``make prove-origin`` was last run on the frozen RTL for
 R8, and ``make timing-record`` and ``make ir-tiles`` were run on R10 in
 the project's folder only.
 
-3 Release 1.0 (R9)
+4 Release 1.0 (R9)
 ==================
 
 Release 1.0 is commit 879da3b. A clean clone of it, with an empty build
