@@ -211,6 +211,16 @@ inputs there with no logic in front. The budgets hold only when the chip
 clock tree balances the demapper and the MAC processor against the block's
 clock insertion delay, which the Liberty models give.
 
+The hand-off constraints give each output delay a reference register at
+the mean clock arrival. The sign-off's timer adds that register's late
+arrival for setup and its early arrival for hold to the output delay. A
+timer that takes the register's clock as the capture clock instead (early
+for setup, late for hold, with common-path credit) reads every output's
+slack lower by the register's late less early arrival, less the credit.
+On the layout of run R19 that is 44 to 54 ps at the fast corner and 124
+to 127 ps at the slow one, and the worst output then keeps +1.99 ns of
+setup and +0.151 ns of hold.
+
 ``scan_in`` and ``scan_out`` are timed in the shift mode only, and
 ``mbist_done`` and ``mbist_fail`` are ``clk_core`` outputs with the delays
 of the mode's SDC. ``test_mode`` and ``mbist_mode`` are static, and

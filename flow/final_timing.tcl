@@ -27,6 +27,22 @@ foreach kind {max min} {
   puts $report [format "%-6s %-18s %-4s %9.4f %10.4f %s" $mode $corner $kind $slack $tns \
     [get_full_name [get_property $path endpoint]]]
 }
+
+# Output ports
+# An output delay counts from its reference register. This timer takes that
+# register's clock as the capture clock, early for setup and late for hold
+# with common-path credit, where the sign-off's timer adds its late arrival
+# for setup and its early one for hold on the data side.
+foreach kind {max min} {
+  set paths [find_timing_paths -to [all_outputs] -path_delay $kind -group_path_count 1 -sort_by_slack]
+  if { [llength $paths] == 0 } { utl::error FLW 812 "$mode $corner: no $kind path to an output" }
+  set path [lindex $paths 0]
+  set reference [[$path target_clk_path] pin]
+  puts $report [format "%-6s %-18s %-4s %9.4f %10s %s from %s early %.4f late %.4f credit %.4f" \
+    $mode $corner $kind [get_property $path slack] port [get_full_name [get_property $path endpoint]] \
+    [get_full_name $reference] [get_property $reference arrival_min_rise] \
+    [get_property $reference arrival_max_rise] [expr { abs([$path crpr]) * 1e9 }]]
+}
 close $report
 report_checks -path_delay max -digits 4 -format full_clock_expanded
 report_checks -path_delay min -digits 4 -format full_clock_expanded

@@ -185,15 +185,90 @@ mbist, +7.5846 and +7.5853 ns in shift; hold at the fast corner +0.1328 and
 +0.1355 ns in every mode; setup at the fast corner +2.1504 and +2.1501 ns
 (func, mbist) and +8.2846 and +8.2846 ns (shift); hold at the slow corner
 +0.3853 and +0.3848 ns. The two agree within 2.8 ps everywhere. At
-``sb_ready`` alone (func mode, read with the flow's timer from the same
-DEF and SPEF), the flow reads less than sign-off: setup +2.4591 against
-+2.5108 ns and hold +0.1461 against +0.1972 ns at the fast corner, setup
-+2.0372 against +2.1322 ns and hold +0.4360 against +0.5299 ns at the slow
-corner, 51 to 95 ps on both sides of the check. The cause was not traced
-on R17; at R8 the difference came from the reference register's latency
-of the port budget, which the two timers take on different sides of the
-check. The flow's reading is the smaller one, and both are far from their
-limits.
+``sb_ready`` alone (func mode), the flow read less than sign-off: setup
++2.4591 against +2.5108 ns and hold +0.1461 against +0.1972 ns at the fast
+corner, setup +2.0372 against +2.1322 ns and hold +0.4360 against +0.5299
+ns at the slow corner, 51 to 95 ps on both sides of the check.
+
+The layout of sign-off run R19 (``runs/signoff_r19.rst``) traces that
+difference. ``make final-timing`` now also reports the worst setup and
+hold at an output port with the reference register of its output delay,
+that register's early and late clock arrival and the common-path credit
+of the check. The flow's timer takes the reference register's clock as
+the capture clock (early arrival for setup, late for hold, with credit
+for the clock path that it shares with the launching register). The
+sign-off's timer adds the late arrival for setup and the early one for
+hold on the data side, without credit. Both timers pick a register at the
+mean arrival, but not always the same one (at the fast corner the two
+picks arrive within 1 ps of each other). The flow's slack at an output
+therefore falls short of sign-off's by the reference register's late less
+early arrival, less the credit. A session of the open timer outside the
+flow (not committed), with the same DEF, parasitics and constraints, read
+``sb_ready`` at sign-off's figures to 0.1 ps at both corners.
+
+The following table gives the worst output ports of R19 in func mode
+(mbist gives the same figures). Slack is in ns. The predicted sign-off
+figure is the flow's slack plus the late less early arrival, less the
+credit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 10 10 10 10 11 11
+
+   * - Check, corner
+     - Port
+     - Flow
+     - Early
+     - Late
+     - Credit
+     - Predicted
+     - Sign-off
+   * - Setup, slow
+     - ``sb_ready``
+     - +1.9878
+     - 1.8606
+     - 2.0565
+     - 0.0707
+     - +2.1130
+     - +2.1145
+   * - Hold, slow
+     - ``sb_ready``
+     - +0.4215
+     - 1.8606
+     - 2.0565
+     - 0.0707
+     - +0.5467
+     - +0.5452
+   * - Setup, fast
+     - ``sb_ready``
+     - +2.4356
+     - 0.7490
+     - 0.8278
+     - 0.0251
+     - +2.4893
+     - +2.4899
+   * - Hold, fast
+     - ``apb_prdata[11]``
+     - +0.1511
+     - 0.4149
+     - 0.4586
+     - 0
+     - +0.1948
+     - +0.1948
+
+The prediction holds within 1.5 ps, the reference registers' own
+difference. In shift the worst output setup (``mbist_done``) reads
++18.6816 and +19.3240 ns in the flow against +18.7562 and +19.3666 ns at
+sign-off, in the same way. The reading of the flow's timer is the
+conventional, pessimistic one, and every output meets the revision's
+hold goal (0.08 ns) in it too: the worst is +0.151 ns at
+``apb_prdata[11]``, fast corner. The difference is a property of the two
+timers, not of the layout, and it grows with the spread of the reference
+register's clock path (79 ps at the fast corner, 196 ps at the slow one in
+R19). Integration should read the port budgets as sign-off does, from the
+mean clock arrival (AMBD Integration Notes, section 6), and keep this
+difference in mind where a port is timed in the chip's own timer with the
+hand-off constraints.
 
 4 Not done
 ==========
