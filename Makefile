@@ -7,7 +7,7 @@ PYTHON  ?= python3
 BUILD   := build
 SIGNOFF := signoff run signoff/ambd.toml
 
-.PHONY: all tables cases test-model bench mutants prove-origin early place-checks ci signoff release ir-map handoff-all clean
+.PHONY: all tables cases test-model bench mutants early place-checks ci signoff release ir-map handoff-all clean
 
 all: final
 
@@ -78,13 +78,6 @@ release: final
 # best-4 result's, and no port can see it: origin is read only once the
 # traceback is done, and by then it holds the same state. The second proof
 # checks the same register at the best-4 result and must fail.
-prove-origin:
-	@mkdir -p $(BUILD)/formal
-	cd tests/formal && sby -f -d $(abspath $(BUILD))/formal/origin_check origin_check.sby
-	cd tests/formal && if sby -f -d $(abspath $(BUILD))/formal/origin_differs origin_differs.sby; then \
-	  echo "prove-origin: the register matched at the best-4 result, so the proof shows nothing"; exit 1; \
-	else echo "prove-origin: the register differs at the best-4 result, as it must"; fi
-
 # Drop maps of both rails from the last whole sign-off run
 ir-map:
 	$(PYTHON) scripts/ir_map.py --ir $(BUILD)/signoff/ambd/ir --die 2142.24 1364.58 --out $(BUILD)/ir

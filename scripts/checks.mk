@@ -14,9 +14,11 @@ GDS_IF_MISSING = $(if $(wildcard $(TM2_GDS)),,$(TM2_GDS))
 TM2_CHECK = $(PYTHON_EXE) scripts/check_tm2.py
 
 OWN_CHECKS = check-scan check-scan-fault check-xprop check-xprop-fault check-tm2 check-tm2-fault \
-             reset-tree reset-tree-fault power-idle power-idle-fault sram-branch sram-branch-fault
+             reset-tree reset-tree-fault power-idle power-idle-fault sram-branch sram-branch-fault \
+             mutant-skid mutant-skid-fault mutant-gates mutant-gates-fault
 
-.PHONY: check-tm2 check-tm2-fault reset-tree reset-tree-fault sram-branch sram-branch-fault own-checks
+.PHONY: check-tm2 check-tm2-fault reset-tree reset-tree-fault sram-branch sram-branch-fault own-checks \
+        mutants-left mutant-skid mutant-skid-fault mutant-gates mutant-gates-fault
 
 # ---------------------------------------------------------------------------
 # TopMetal2 wide-line spacing
@@ -124,6 +126,66 @@ sram-branch-fault: $(if $(wildcard $(BRANCH_DEF)),,$(BRANCH_DEF))
 	  grep -E 'FAIL|capture gates' $(CHECK_DIR)/branch/fault.txt; \
 	  echo "sram-branch-fault: the moved SRAM failed the check, as it must"; \
 	fi
+
+# ---------------------------------------------------------------------------
+# Mutants that the release draw leaves
+# ---------------------------------------------------------------------------
+
+MUTANT_DIR    = $(CHECK_DIR)/mutants
+SKID_SOURCES  = rtl/ambd_derate_pkg.sv rtl/ambd_ingest.sv rtl/ambd_clock_gate.sv \
+                tests/mutants/clock_gate_model.sv tests/mutants/skid_check.sv \
+                tests/mutants/skid_prop.v tests/mutants/skid.sby
+GATE_PATCHES  = tests/mutants/gate_step_test_enable.patch tests/mutants/collar_drain_bit.patch
+MUTANT_RUNS   = $(PYTHON) scripts/mutant_runs.py --cell-model tests/mutants/clock_gate_model.sv --threads 8
+
+# The sources are copied into a folder of their own, where the fault target
+# patches its copy of ingest
+skid_stage = rm -rf $(1) && mkdir -p $(1) && cp $(SKID_SOURCES) $(1)/
+
+mutants-left: mutant-skid mutant-gates
+
+# Ingest's skid buffer never holds a second beat under any input, so its
+# count's upper bit stays 0. The reach task must find the first beat.
+mutant-skid:
+	@$(call skid_stage,$(MUTANT_DIR)/skid)
+	cd $(MUTANT_DIR)/skid && sby -f skid.sby prove > prove.log 2>&1; status=$$?; \
+	tail -n 3 prove.log; \
+	if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS' prove.log; then \
+	  echo "mutant-skid: the proof did not pass"; exit 1; fi
+	cd $(MUTANT_DIR)/skid && if sby -f skid.sby reach > reach.log 2>&1; then \
+	  echo "mutant-skid: the skid buffer never took a beat, so the proof shows nothing"; exit 1; \
+	elif ! grep -q 'failed assertion skid_prop' reach.log; then \
+	  tail -n 5 reach.log; echo "mutant-skid: the reach task stopped before a trace"; exit 1; \
+	else grep -o 'failed assertion skid_prop.* step [0-9]*' reach.log; \
+	  echo "mutant-skid: PASS, the count's upper bit never rises and the buffer takes a beat"; fi
+
+# A copy of ingest whose ready ignores the skid buffer must fail the proof
+mutant-skid-fault:
+	@$(call skid_stage,$(MUTANT_DIR)/skid_fault)
+	patch -s -p1 -d $(MUTANT_DIR)/skid_fault -i $(abspath tests/mutants/ready_ignores_skid.patch)
+	@cd $(MUTANT_DIR)/skid_fault && if sby -f skid.sby prove > prove.log 2>&1; then \
+	  echo "mutant-skid-fault: the faulty ingest passed the proof"; exit 1; \
+	elif ! grep -q 'failed assertion skid_prop' prove.log; then \
+	  tail -n 5 prove.log; echo "mutant-skid-fault: the proof stopped before a trace"; exit 1; \
+	else grep -o 'failed assertion skid_prop.* step [0-9]*' prove.log; \
+	  echo "mutant-skid-fault: the faulty ingest failed the proof, as it must"; fi
+
+# Every testbench run on the unpatched RTL passes, and each surviving gate
+# mutant fails some run on an assertion of its own file
+mutant-gates:
+	@mkdir -p $(MUTANT_DIR)
+	$(MUTANT_RUNS) --work $(CHECK_SCRATCH)/mutants --report $(MUTANT_DIR)/gates.txt $(GATE_PATCHES)
+
+# An edit of the step gate that changes nothing must be reported as not caught
+mutant-gates-fault:
+	@mkdir -p $(MUTANT_DIR)
+	@if $(MUTANT_RUNS) --work $(CHECK_SCRATCH)/mutants_fault --report $(MUTANT_DIR)/gates_fault.txt \
+	    tests/mutants/gate_step_same_enable.patch > $(MUTANT_DIR)/gates_fault.log 2>&1; then \
+	  echo "mutant-gates-fault: the harmless edit was reported as caught"; exit 1; \
+	elif ! grep -q '^gate_step_same_enable: not caught' $(MUTANT_DIR)/gates_fault.log; then \
+	  tail -n 5 $(MUTANT_DIR)/gates_fault.log; echo "mutant-gates-fault: the runs stopped before a verdict"; exit 1; \
+	else grep -E 'not caught' $(MUTANT_DIR)/gates_fault.log; \
+	  echo "mutant-gates-fault: the harmless edit was not caught, as it must not be"; fi
 
 # ---------------------------------------------------------------------------
 # All own checks

@@ -1,0 +1,20 @@
+// ---------------------------------------------------------------------------
+// clock_gate_model.sv    Latch clock gate for the proof and mutant runs
+// ---------------------------------------------------------------------------
+
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) enable = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
