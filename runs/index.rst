@@ -218,6 +218,15 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 
      - ``release.rst``
+   * - R23
+     - mutation check alone, ``patience = 10``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants_release.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -294,3 +303,7 @@ ab93156: both layouts equal R19's byte for byte; R22 fails the release
 bars only on the locked testbench's mutation score, and R21, whose commit
 still held R17's figures in ``signoff.csv``, also on the record check of
 the setup slack (``release.rst``).
+R23 is the mutation check alone (``--only mutants``) on the RTL of
+commit c82ffdd with ``patience = 10`` in an uncommitted copy of the
+configuration: its proofs kept their CPU limits of 20 s and 17 s, and the
+same three mutants stayed undecided (``mutants_release.rst``).

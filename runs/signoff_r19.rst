@@ -248,8 +248,10 @@ At the release bars only the locked testbench counts for the mutation
 score, and it catches 25 of the 30 drawn mutants (bar 26). The extra bench
 (``tests/bench/ambd_extra_tb.sv``) catches the SRAM address and collar
 mutants; the three left change no port (README, Revision 2.0). This holds
-revision 2.0 back, and is the project row ``mutants_at_release`` of
-``signoff/pending``. Dynamic drop was not analysed.
+revision 2.0 back, and is the row ``mutants_at_release`` of
+``signoff/pending``, listed as a fault of the command since its analysis
+stops on those three (``runs/mutants_release.rst``). Dynamic drop was not
+analysed.
 
 The kit's extra DRC rules, which sign-off leaves out for a design of over
 10,000 cells, were run once on this layout's GDS as on R17's: ``signoff
@@ -267,4 +269,13 @@ minutes and passed:
 The kit's density rules were not run on this layout. On R17's GDS they
 failed 8 of 11 items, since the block holds no fill
 (``runs/signoff_r17.rst``, section 4), and R19 adds none. The timer
-correlation at ``sb_ready`` (README, Open) was not repeated.
+correlation at the output ports was repeated on this layout and traced
+(``runs/hold_correlation.rst``, section 3).
+
+The kit's antenna deck counts a gate as protected by any diffusion on its
+net, even where that diffusion joins the net only on a higher metal than
+the one being checked. A copy of the deck that gives the credit only for
+diffusion joined at or below each layer, as the sign-off command's help
+gives it, was run on this layout's GDS with KLayout (4
+threads, 19.5 minutes; the copy is not committed). It reported no
+violation on any of its 31 rules, Metal1 to TopMetal2 and their vias.
