@@ -17,6 +17,9 @@ step "lock, design and testbench"
 make bench
 make mutants
 
+step "stand-ins for the mutants that the release draw leaves"
+make mutant-skid mutant-skid-fault mutant-gates mutant-gates-fault
+
 step "synthesis, floorplan and global placement"
 make place
 
