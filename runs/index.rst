@@ -227,6 +227,15 @@ record says otherwise. Each run has its record beside this file.
      - 
      - 
      - ``mutants_release.rst``
+   * - R24
+     - clean clone, ``make release``, SIGNOFF FAIL
+     - +0.769
+     - 0
+     - +0.131
+     - 
+     - 0
+     - 
+     - ``release.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -307,3 +316,7 @@ R23 is the mutation check alone (``--only mutants``) on the RTL of
 commit c82ffdd with ``patience = 10`` in an uncommitted copy of the
 configuration: its proofs kept their CPU limits of 20 s and 17 s, and the
 same three mutants stayed undecided (``mutants_release.rst``).
+R24 is ``make release`` from a clean clone of commit dc9e117: the layout
+equals R19's byte for byte, and the release bars fail only on the locked
+testbench's mutation score, now listed as a fault of the command
+(``release.rst``).

@@ -1,6 +1,6 @@
-=========================================================
-Releases from a Clean Clone (R9, R11, R16, R18, R21, R22)
-=========================================================
+==============================================================
+Releases from a Clean Clone (R9, R11, R16, R18, R21, R22, R24)
+==============================================================
 
 Each release is checked by running ``make signoff`` and then ``make
 handoff-all`` in a clean clone of its commit, with an empty build folder
@@ -8,7 +8,29 @@ and an empty home folder, on this machine, with nothing taken from earlier
 runs. R11 is that run for release 1.1, R9 for release 1.0. R16, R18, R21
 and R22 are ``make release`` for revision 2.0, which did not pass.
 
-0 Revision 2.0 (R21, R22)
+0 Revision 2.0 (R24)
+====================
+
+``make release`` ran in a clean clone of commit dc9e117, with an empty
+build folder and an empty home folder (R24), after the open item was
+listed as a fault of the sign-off command and its stand-in checks were
+added (``runs/mutants_release.rst``). It took 25 minutes. The layout is
+R19's, byte for byte, the record check passed 19 of 19, every goal passed
+(clock spread 0.14375 ns against 0.15), and the verdict was again
+**SIGNOFF FAIL** on the mutation score alone, with the survivors of R22:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 698 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL ambd (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+
+A release fails on an open item whatever its reason, so the row's new
+reason changes nothing here. ``make own-checks``, which ``make release``
+does not reach after a failed sign-off, was then run in the same clone and
+passed 16 of 16 in 12 minutes, the stand-ins for the mutants included.
+
+1 Revision 2.0 (R21, R22)
 =========================
 
 ``make release`` ran in a clean clone of commit ab93156, which holds the
@@ -41,7 +63,7 @@ check had nothing to compare in either clone, which holds no lock beside
 it; in the project's folder it passed in R19. Revision 2.0 is therefore
 still not released (README).
 
-1 Revision 2.0 (R18)
+2 Revision 2.0 (R18)
 ====================
 
 ``make release`` ran in a clean clone of commit c9f7510, which holds the
@@ -72,7 +94,7 @@ bench catches the collar and address mutants in a sign-off run, but does
 not count at a release. Revision 2.0 is therefore still not released
 (README).
 
-2 Revision 2.0 (R16)
+3 Revision 2.0 (R16)
 ====================
 
 ``make release`` ran in a clean clone of commit 0da9d31, which holds the
@@ -98,7 +120,7 @@ At a release the extra bench does not count, so the mutation check takes
 the locked testbench's 25 of 30, and an open item fails instead of being
 listed. Revision 2.0 is therefore not released (README).
 
-3 Release 1.1 (R11)
+4 Release 1.1 (R11)
 ===================
 
 Release 1.1 is commit c448ab4. ``make signoff`` synthesized the frozen RTL,
@@ -166,7 +188,7 @@ handoff-all``: ``make prove-origin`` was last run on the frozen RTL for
 R8, and ``make timing-record`` and ``make ir-tiles`` were run on R10 in
 the project's folder only.
 
-4 Release 1.0 (R9)
+5 Release 1.0 (R9)
 ==================
 
 Release 1.0 is commit 879da3b. A clean clone of it, with an empty build
