@@ -114,16 +114,19 @@ table gives the assertion that stopped each run of each patched copy.
 ``make mutant-gates-fault`` runs a patch that writes the step gate's test
 enable as ``scan_en & scan_en``, which changes nothing, and must report it
 as not caught. Both targets passed with the scripts of commit 3624630
-(``make own-checks`` on the R19 layout). The runs use Verilator,
-as the sign-off's bench does. In Poppy the locked testbench's ``mbist``
-run fails ``collar_gate_open`` on the unpatched RTL: the testbench lowers
-``mbist_mode`` in the same time step as a ``clk_core`` edge, the
-assertion samples the old value and Poppy gives the drain register the
-new one, so the gates shut a cycle before the assertion expects. A
-scratch copy of the testbench that lowers the pin 1 ns after the edge
-passes in Poppy, and Verilator gives the register the old value too. The pin is static in use (AMBD
-Integration Notes, section 6), but the race stays in the locked
-testbench and is listed as a weakness.
+(``make own-checks`` on the R19 layout).
+
+The runs use Verilator, as the sign-off's bench does, and not the
+project's simulator (``tools/README.rst``). In the project's simulator
+the locked testbench's ``mbist`` run fails ``collar_gate_open`` on the
+unpatched RTL. The testbench lowers ``mbist_mode`` in the same time step
+as a ``clk_core`` edge, the assertion samples the old value, and that
+simulator gives the drain register the new one, so the gates shut a cycle
+before the assertion expects. A scratch copy of the testbench that lowers
+the pin 1 ns after the edge passes there, and Verilator gives the
+register the old value too. The pin is static in use (AMBD Integration
+Notes, section 6), but the race stays in the locked testbench and is
+listed as a weakness.
 
 5 Not done
 ==========
