@@ -2367,23 +2367,37 @@ and 5% OCV, the port budgets and the skew at port registers, slew,
 capacitance and fanout, placement, routing, antennas, the power grid,
 static IR drop, DRC and LVS.
 
-Scripts of the project cover the rest:
+Scripts of the project cover the rest. Each of the following has a fault
+target that must fail on a spoiled copy of its input, and ``make
+own-checks`` runs them all:
 
 * a scan shift simulation through every chain on the final netlist,
 * a short four-state simulation in which no control output is unknown after
   reset,
 * the TopMetal2 spacing of section 10.1, measured on the final layout,
-* the floorplan check ``scripts/check_floorplan.py``, which holds the placed
-  design and the flow settings to the targets of sections 9 and 11.1
-  (utilization, halos, macro places and orientations, pin edges, routing
-  layers and scan chains).
+* the levels, release spread, recovery and removal of both reset trees
+  (section 8.2),
+* the idle power of section 10.5,
+* the level at which each SRAM's capture gates meet its clock (section
+  8.4.3),
+* a proof that the skid buffer never holds a second beat, and testbench
+  runs on RTL copies with a gate's test enable inverted or the collars'
+  drain flag spoiled, which stand in for the mutants that the sign-off's
+  mutation analysis leaves undecided at a release.
+
+The floorplan check ``scripts/check_floorplan.py`` holds the placed design
+and the flow settings to the targets of sections 9 and 11.1 (utilization,
+halos, macro places and orientations, pin edges, routing layers and scan
+chains).
 
 CI runs the lock, design and bench checks with mutants, coverage from RTL
-freeze on, the flow through global placement with an equivalence proof of
-its netlist, the early sign-off check on the placed design and the
-floorplan check. ``make signoff`` rebuilds the block from a clean checkout
+freeze on, the proof and runs that stand in for the undecided mutants,
+the flow through global placement with an equivalence proof of its
+netlist, the early sign-off check on the placed design and the floorplan
+check. ``make signoff`` rebuilds the block from a clean checkout
 to GDS and runs all checks. The result of each decisive run is recorded in
-``runs/``, and the final verdict in ``runs/signoff.rst``.
+``runs/``, which ``runs/index.rst`` lists, and the README gives the
+verdict of each release.
 
 13 Sign-off names
 =================
