@@ -52,7 +52,9 @@
       "+test=reset_apb",
       "+test=reset_cross",
       "+test=apb",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=rows",
+      "+test=restart"
     ]
   },
   "spec": "doc/interface.rst",
