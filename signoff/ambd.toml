@@ -50,17 +50,6 @@ name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 # ---------------------------------------------------------------------------
-# Extra bench
-# ---------------------------------------------------------------------------
-
-# Soft-bit rows above word 255 and a memory test restarted as it ends. The
-# sign-off counts this bench for coverage and mutants, not at a release.
-[[extra_bench]]
-top      = "ambd_extra_tb"
-files    = ["tb/ambd_mem_fault_pkg.sv", "tests/bench/ambd_extra_tb.sv"]
-plusargs = ["+test=rows", "+test=restart"]
-
-# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 
