@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# checks.mk    Scan shift and X checks in Poppy
+# checks.mk    Scan, X and mutant-run checks in Poppy
 # ---------------------------------------------------------------------------
 
 CHECK_DIR     ?= build/checks
@@ -32,6 +32,11 @@ RTL_FILES   = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*
 # The SRAM models and the UDPs carry no timescale of their own
 POPPY_SIM = poppy sim -nospecify --timescale 1ns/1ps +define+FUNCTIONAL \
             --threads 4 --build-threads 4 --cache $(CHECK_SCRATCH)/poppy
+
+# Mutant runs compile and run one testbench run at a time on an RTL copy
+MUTANT_SIMULATOR = poppy sim -nospecify --timescale 1ns/1ps +define+FUNCTIONAL --threads 4 --build-threads 4 \
+                   -v $(CELL_MODELS)/sg13g2_stdcell.v -v $(CELL_MODELS)/sg13g2_udp.v
+MUTANT_ASSERTION = ^ERROR: (\S+\.sv):(\d+): \[ProcAssertFail\]
 
 .PHONY: check-scan check-scan-fault check-xprop check-xprop-fault
 
