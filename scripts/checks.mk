@@ -136,7 +136,8 @@ SKID_SOURCES  = rtl/ambd_derate_pkg.sv rtl/ambd_ingest.sv rtl/ambd_clock_gate.sv
                 tests/mutants/clock_gate_model.sv tests/mutants/skid_check.sv \
                 tests/mutants/skid_prop.v tests/mutants/skid.sby
 GATE_PATCHES  = tests/mutants/gate_step_test_enable.patch tests/mutants/collar_drain_bit.patch
-MUTANT_RUNS   = $(PYTHON) scripts/mutant_runs.py --cell-model tests/mutants/clock_gate_model.sv --threads 8
+MUTANT_RUNS   = $(PYTHON) scripts/mutant_runs.py --simulator "$(MUTANT_SIMULATOR)" \
+                --assertion '$(MUTANT_ASSERTION)'
 
 # The sources are copied into a folder of their own, where the fault target
 # patches its copy of ingest

@@ -5,6 +5,10 @@
 """Run every testbench run of design.json on a copy of the RTL with one
 patch applied, and say whether an assertion of the patched file stops it.
 
+The simulator command compiles and runs one run. It is given --top, the
+source files and the run's plusargs, and the assertion pattern matches its
+message for a failed assertion, with the file and line as groups.
+
 The unpatched copy runs first and must pass every run, or nothing is judged.
 A patch is caught when at least one run fails on an assertion in the file
 that the patch changes. Exit 0 when every patch is caught, 1 otherwise.
@@ -13,13 +17,13 @@ that the patch changes. Exit 0 when every patch is caught, 1 otherwise.
 import argparse
 import json
 import re
+import shlex
 import shutil
 import subprocess
 import sys
 from pathlib import Path
 
-ASSERT_FAILED = re.compile(r"%Error: (\S+\.sv):(\d+): Assertion failed in (\S+?):")
-BUILD_SECONDS = 1800
+ASSERTION_NAME = re.compile(r"(\w+)\s*:\s*assert\b")
 RUN_SECONDS = 300
 
 
@@ -45,29 +49,16 @@ def stage(rtl, folder, patch):
     return changed[0]
 
 
-def build(args, folder):
+def sources(args, folder):
     rtl = folder / "rtl"
     package = sorted(rtl.glob("*_pkg.sv"))
-    sources = package + sorted(set(rtl.glob("*.sv")) - set(package))
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique",
-               "-j", str(args.threads), "-Mdir", str(folder / "obj"), "--top-module", args.top, "-o", "bench"]
-    command += [str(p) for p in package] + args.bench + sorted(str(p) for p in Path("tb/models").glob("*.v"))
-    command += [str(p) for p in sources if p not in package] + [args.cell_model]
-    log = folder / "build.log"
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=BUILD_SECONDS)
-    except subprocess.TimeoutExpired:
-        fail(f"the build of {folder.name} timed out")
-    log.write_text(" ".join(command) + "\n" + result.stdout + result.stderr)
-    binary = folder / "obj" / "bench"
-    if result.returncode != 0 or not binary.exists():
-        fail(f"the build of {folder.name} failed, see {log}")
-    return binary
+    files = [str(p) for p in package] + args.bench + sorted(str(p) for p in Path("tb/models").glob("*.v"))
+    return files + sorted(str(p) for p in set(rtl.glob("*.sv")) - set(package))
 
 
-def run(binary, plusargs, period, log):
-    command = [str(binary), "+verilator+seed+1"] + plusargs.split() + [f"+period_ns={period}"]
+def run(args, folder, plusargs, period, log):
+    command = shlex.split(args.simulator) + ["--top", args.top] + sources(args, folder)
+    command += plusargs.split() + [f"+period_ns={period}"]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=RUN_SECONDS)
     except subprocess.TimeoutExpired:
@@ -78,16 +69,39 @@ def run(binary, plusargs, period, log):
     return result.returncode, output
 
 
+def assertions(args, folder, output, changed=None):
+    """Names of the failed assertions in the output, of one file if given."""
+    names = []
+    for path, line in args.assertion.findall(output):
+        source = folder / "rtl" / Path(path).name
+        if changed is not None and Path(path).name != changed:
+            continue
+        if not source.exists():
+            names.append(f"{path}:{line}")
+            continue
+        text = source.read_text().splitlines()
+        found = [ASSERTION_NAME.search(text[number]) for number in range(int(line) - 1, max(int(line) - 4, -1), -1)]
+        found = [match.group(1) for match in found if match]
+        names.append(found[0] if found else f"{path}:{line}")
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--rtl", default="rtl")
-    parser.add_argument("--cell-model", required=True)
+    parser.add_argument("--simulator", required=True, help="command that compiles and runs one run")
+    parser.add_argument("--assertion", required=True, help="pattern of a failed assertion, file and line")
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
-    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("patches", nargs="+")
     args = parser.parse_args()
+    try:
+        args.assertion = re.compile(args.assertion, re.M)
+    except re.error as error:
+        fail(f"bad assertion pattern: {error}")
+    if args.assertion.groups != 2:
+        fail("the assertion pattern must have two groups, the file and the line")
 
     design = json.loads(Path(args.design).read_text())
     bench = design["bench"]
@@ -104,13 +118,12 @@ def main():
     # Control
     control = work / "control"
     stage(Path(args.rtl), control, None)
-    binary = build(args, control)
     for plusargs in runs:
         name = re.sub(r"\W+", "_", plusargs).strip("_")
-        status, output = run(binary, plusargs, period, control / f"{name}.log")
+        status, output = run(args, control, plusargs, period, control / f"{name}.log")
         lines = [line for line in output.strip().splitlines() if not line.startswith("- ")]
         passed = status == 0 and lines and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in output
-        if not passed or ASSERT_FAILED.search(output):
+        if not passed or assertions(args, control, output):
             fail(f"the unpatched RTL fails run {plusargs} (status {status}), see {control}/{name}.log")
         rows.append(("none", plusargs, "pass", "-"))
 
@@ -119,15 +132,14 @@ def main():
     for patch in [Path(p) for p in args.patches]:
         folder = work / patch.stem
         changed = stage(Path(args.rtl), folder, patch)
-        binary = build(args, folder)
         caught = False
         for plusargs in runs:
             name = re.sub(r"\W+", "_", plusargs).strip("_")
-            status, output = run(binary, plusargs, period, folder / f"{name}.log")
-            own = [scope for path, _, scope in ASSERT_FAILED.findall(output) if Path(path).name == changed]
+            status, output = run(args, folder, plusargs, period, folder / f"{name}.log")
+            own = assertions(args, folder, output, Path(changed).name)
             if own:
                 caught = True
-                rows.append((patch.stem, plusargs, "assertion", own[0].rsplit(".", 1)[-1]))
+                rows.append((patch.stem, plusargs, "assertion", own[0]))
             elif status == 0 and "BENCH FAIL" not in output:
                 rows.append((patch.stem, plusargs, "pass", "-"))
             else:
