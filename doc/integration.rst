@@ -251,6 +251,9 @@ To test the twelve SRAMs:
    ``clk_core`` at 115 MHz.
 2. Raise ``mbist_start`` and hold it high until ``mbist_done`` rises. The
    rising edge starts the test, and the input is synchronized inside.
+   Give one pulse a test: a second pulse near the end of a running test
+   can raise ``mbist_done`` before the restarted test ends (AMBD
+   Interface Specification, section 7.2).
 3. Wait for ``mbist_done``, which rises within 5,300 cycles of
    ``clk_core`` (46 us).
 4. Read ``mbist_fail``, which is 1 if any memory failed and is valid while

@@ -599,7 +599,12 @@ is 1 for at least one period of ``clk_core`` after at least one period at
 ``mbist_done`` rises when every memory has finished and
 holds until ``mbist_mode`` falls; ``mbist_fail`` is then 1 if any read
 differed from its expected value. The test takes fewer than 5,300 cycles of
-``clk_core``. The soft-bit and result ports must be idle in this mode, and
+``clk_core``. A pulse while a test runs starts the test again. A pulse
+that rises 5 or 6 cycles before ``mbist_done`` would rise is an exception
+in revision 2.0: the sequencer restarts, but ``mbist_done`` rises at the
+end of the first test and stays at 1, so ``mbist_fail`` is not final
+when it rises. A pulse that rises 1 to 3 cycles before the end gives a
+``mbist_done`` pulse of 1 to 3 cycles before the second test. The soft-bit and result ports must be idle in this mode, and
 the memories' contents are lost: a core reset must follow before functional
 use.
 

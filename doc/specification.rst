@@ -2347,8 +2347,21 @@ together take less than 40 seconds of simulation.
        coupling or address fault in each memory kind, each expecting
        ``mbist_fail``
      -
+   * - ``rows``
+     - One unit of weak zeros to each bank while a stuck sign bit sits in
+       each of the soft-bit words 256 to 263 in turn, a word that only units
+       32 to 63 reach. Fails on any lost or changed record
+     -
+   * - ``restart``
+     - The memory test, then a second start pulse 1 to 7 cycles before its
+       end. ``mbist_done`` must rise one test length after either pulse,
+       with ``mbist_fail`` at 0
+     -
 
-The testbench also asserts the port protocols, and the RTL asserts the
+The testbench changes the test pins a tenth of a ``clk_core`` period
+after a clock edge, never at the edge, because simulators differ on the
+value that the memory test's gated registers take from a pin changed in
+the same time step. The testbench also asserts the port protocols, and the RTL asserts the
 metric bound (section 5.3) and that ingest and the decoder do not address
 one bank in the same cycle. The testbench's own SRAM models
 (``tb/models``), which sign-off also uses, plant the faults and check at
@@ -2382,8 +2395,8 @@ own-checks`` runs them all:
   8.4.3),
 * a proof that the skid buffer never holds a second beat, and testbench
   runs on RTL copies with a gate's test enable inverted or the collars'
-  drain flag spoiled, which stand in for the mutants that the sign-off's
-  mutation analysis leaves undecided at a release.
+  drain flag spoiled, which answer three mutants that the sign-off's
+  mutation analysis leaves undecided.
 
 The floorplan check ``scripts/check_floorplan.py`` holds the placed design
 and the flow settings to the targets of sections 9 and 11.1 (utilization,

@@ -236,6 +236,15 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 
      - ``release.rst``
+   * - R25
+     - lock, design, bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``testbench_2_0.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -320,3 +329,9 @@ R24 is ``make release`` from a clean clone of commit dc9e117: the layout
 equals R19's byte for byte, and the release bars fail only on the locked
 testbench's mutation score, now listed as a fault of the command
 (``release.rst``).
+R25 is the lock, design, bench, coverage and mutation checks on the
+files of commit 8706289, whose testbench has the runs ``rows`` and
+``restart`` and moves two test-pin edges off the clock, and which has no
+extra bench: 27 of 30 and 19 of 20 mutants caught by the design's
+testbench alone, line and branch coverage 99.60% and 98.97%
+(``testbench_2_0.rst``).
