@@ -245,6 +245,15 @@ record says otherwise. Each run has its record beside this file.
      - 
      - 
      - ``testbench_2_0.rst``
+   * - R26
+     - clean clone, ``make release``, SIGNOFF PASS
+     - +0.769
+     - 0
+     - +0.131
+     - 
+     - 0
+     - 
+     - ``release.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -335,3 +344,8 @@ files of commit 8706289, whose testbench has the runs ``rows`` and
 extra bench: 27 of 30 and 19 of 20 mutants caught by the design's
 testbench alone, line and branch coverage 99.60% and 98.97%
 (``testbench_2_0.rst``).
+R26 is ``make release`` from a clean clone of commit de4f653, followed by
+``make handoff-all``: the layout equals R19's, and the whole sign-off at
+the release bars gave SIGNOFF PASS with the lock check, every goal and the
+record check passing; the own checks passed 16 of 16. It releases revision
+2.0 (``release.rst``).

@@ -1,14 +1,53 @@
-==============================================================
-Releases from a Clean Clone (R9, R11, R16, R18, R21, R22, R24)
-==============================================================
+===================================================================
+Releases from a Clean Clone (R9, R11, R16, R18, R21, R22, R24, R26)
+===================================================================
 
 Each release is checked by running ``make signoff`` and then ``make
 handoff-all`` in a clean clone of its commit, with an empty build folder
 and an empty home folder, on this machine, with nothing taken from earlier
-runs. R11 is that run for release 1.1, R9 for release 1.0. R16, R18, R21
-and R22 are ``make release`` for revision 2.0, which did not pass.
+runs. R26 is that run for release 2.0, with ``make release``, R11 for
+release 1.1 and R9 for release 1.0. R16, R18, R21, R22 and R24 are ``make
+release`` for revision 2.0 before it passed.
 
-0 Revision 2.0 (R24)
+1 Release 2.0 (R26)
+===================
+
+Release 2.0 is commit de4f653. ``make release`` ran in a clean clone of it
+beside the project's folder, so that the lock check had the locked files
+to compare, with the build folder an empty folder under ``/var/cache``
+and an empty home folder (R26). It synthesized the RTL of c82ffdd, built
+the layout to GDS, ran the whole sign-off at the release bars and then the
+project's own checks, in 28 minutes; ``make handoff-all`` then wrote and
+checked the hand-off views in 8 minutes, exit 0.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  gatesim      24 of 24 items passed, 446 s
+   PASS  mutants      2 of 2 items passed, 662 s
+   PASS  ir           2 of 2 items passed, 722 s
+   PASS  lvs          12 of 12 items passed, 1006 s
+   PASS  drc          3 of 3 items passed, 1028 s
+   PASS  goals        20 of 20 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ambd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   ...
+   16 passed, 0 failed
+
+The layout is R19's: the DEF equals, byte for byte, the one in the
+project's folder, and the GDS equals it apart from the time stamps of its
+library and cell records. The record check compared the main figures with
+``runs/signoff.csv`` and passed 19 of 19 (setup +0.76898 ns, hold
++0.13079 ns, power 38.673 mW, cell area 566,528 um2, 24,773 synthesized
+cells, each R19's). Every goal passed, the clock spread included
+(0.14375 ns against 0.15). The lock check found none of the 27 locked
+files missing or changed. The mutation check caught 27 of 30 and 19 of 20
+with the design's testbench alone (``runs/mutants_release.rst``), the
+gate-level simulation passed all twelve testbench runs on the synthesized
+and the final netlists, and coverage was 99.60% of lines and 98.97% of
+branches. Revision 2.0 is therefore released at commit de4f653 (README).
+
+2 Revision 2.0 (R24)
 ====================
 
 ``make release`` ran in a clean clone of commit dc9e117, with an empty
@@ -30,7 +69,7 @@ reason changes nothing here. ``make own-checks``, which ``make release``
 does not reach after a failed sign-off, was then run in the same clone and
 passed 16 of 16 in 12 minutes, the stand-ins for the mutants included.
 
-1 Revision 2.0 (R21, R22)
+3 Revision 2.0 (R21, R22)
 =========================
 
 ``make release`` ran in a clean clone of commit ab93156, which holds the
@@ -63,7 +102,7 @@ check had nothing to compare in either clone, which holds no lock beside
 it; in the project's folder it passed in R19. Revision 2.0 is therefore
 still not released (README).
 
-2 Revision 2.0 (R18)
+4 Revision 2.0 (R18)
 ====================
 
 ``make release`` ran in a clean clone of commit c9f7510, which holds the
@@ -94,7 +133,7 @@ bench catches the collar and address mutants in a sign-off run, but does
 not count at a release. Revision 2.0 is therefore still not released
 (README).
 
-3 Revision 2.0 (R16)
+5 Revision 2.0 (R16)
 ====================
 
 ``make release`` ran in a clean clone of commit 0da9d31, which holds the
@@ -120,7 +159,7 @@ At a release the extra bench does not count, so the mutation check takes
 the locked testbench's 25 of 30, and an open item fails instead of being
 listed. Revision 2.0 is therefore not released (README).
 
-4 Release 1.1 (R11)
+6 Release 1.1 (R11)
 ===================
 
 Release 1.1 is commit c448ab4. ``make signoff`` synthesized the frozen RTL,
@@ -188,7 +227,7 @@ handoff-all``: ``make prove-origin`` was last run on the frozen RTL for
 R8, and ``make timing-record`` and ``make ir-tiles`` were run on R10 in
 the project's folder only.
 
-5 Release 1.0 (R9)
+7 Release 1.0 (R9)
 ==================
 
 Release 1.0 is commit 879da3b. A clean clone of it, with an empty build

@@ -217,6 +217,11 @@ later revision of the RTL.
 5 Not done
 ==========
 
-The new runs have not yet been run on the netlists (gate-level
-simulation); the whole sign-off of the release run does that. No run
-lowers ``mbist_mode`` in the middle of a test.
+No run lowers ``mbist_mode`` in the middle of a test. Some older tasks
+of the testbench still read its ``clk_core`` edge counter at the edge
+itself (for example the cycle count of the ``mbist`` run), which is the
+same kind of race on a testbench variable; both simulators give the same
+counts, and they were left as they are. In the sign-off's bench a
+failure inside a task prints its verdict and ends the run, but the
+calling task can print a line after it; the new runs print nothing after
+a failure, and the sign-off fails such a run in any case.
