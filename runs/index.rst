@@ -254,6 +254,15 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 
      - ``release.rst``
+   * - R27
+     - clean clone of 1.1, ``make signoff``, SIGNOFF PASS
+     - +0.631
+     - 0
+     - +0.120
+     - 
+     - 0
+     - 
+     - ``release.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -349,3 +358,6 @@ R26 is ``make release`` from a clean clone of commit de4f653, followed by
 the release bars gave SIGNOFF PASS with the lock check, every goal and the
 record check passing; the own checks passed 16 of 16. It releases revision
 2.0 (``release.rst``).
+R27 is ``make signoff`` from a clean clone of commit c448ab4 after
+release 2.0: SIGNOFF PASS with R10's figures, so that commit still
+rebuilds release 1.1 (``release.rst``).

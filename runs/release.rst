@@ -1,12 +1,13 @@
-===================================================================
-Releases from a Clean Clone (R9, R11, R16, R18, R21, R22, R24, R26)
-===================================================================
+========================================================================
+Releases from a Clean Clone (R9, R11, R16, R18, R21, R22, R24, R26, R27)
+========================================================================
 
 Each release is checked by running ``make signoff`` and then ``make
 handoff-all`` in a clean clone of its commit, with an empty build folder
 and an empty home folder, on this machine, with nothing taken from earlier
 runs. R26 is that run for release 2.0, with ``make release``, R11 for
-release 1.1 and R9 for release 1.0. R16, R18, R21, R22 and R24 are ``make
+release 1.1 and R9 for release 1.0. R27 repeated ``make signoff`` for
+release 1.1 after release 2.0. R16, R18, R21, R22 and R24 are ``make
 release`` for revision 2.0 before it passed.
 
 1 Release 2.0 (R26)
@@ -159,8 +160,19 @@ At a release the extra bench does not count, so the mutation check takes
 the locked testbench's 25 of 30, and an open item fails instead of being
 listed. Revision 2.0 is therefore not released (README).
 
-6 Release 1.1 (R11)
-===================
+6 Release 1.1 (R11, R27)
+========================
+
+R27 is ``make signoff`` in a clean clone of commit c448ab4, made after
+release 2.0 beside the project's folder, with an empty build folder under
+``/var/cache`` and an empty home folder. It gave **SIGNOFF PASS** (30
+passed, the lock check and the record check against release 1.1's
+``runs/signoff.csv`` included) and ``6 passed, 0 failed`` in 21 minutes,
+with R10's figures: setup +0.6307 ns, hold +0.1199 ns, power 59.967 mW,
+drop 4.589 mV, cell area 616,389.8 um2. A checkout of c448ab4 therefore
+still rebuilds release 1.1 with the tools of this machine. ``make
+handoff-all`` was not repeated.
+
 
 Release 1.1 is commit c448ab4. ``make signoff`` synthesized the frozen RTL,
 built the layout to GDS, ran the whole sign-off and then the project's own
