@@ -2271,6 +2271,19 @@ the edge, and the 1.9 ns that remain are not enough to carry 32 or 64 bits
 across the die to a central comparator. Only a done bit and a fail bit from
 each collar travel to the controller, through registers.
 
+A start pulse clears every collar's done and fail bits, and from revision
+2.1 so does every cycle of element 0, which reads nothing. A collar's read
+pipeline carries each read's last-read flag through two registers
+(``read_last``, then ``check_last``) before it sets done, and a restart does
+not empty them. In release 2.0 a restart in the cycle of the last read of
+element 5 (or the cycle after it) left that flag in the pipeline, and it set
+done one or two cycles after the clear, so ``mbist_done`` rose at the end
+of the first test and stayed at 1. Element 0 lasts 512 cycles, far longer
+than the pipeline, so the restarted test now begins with clear collars.
+The controller's done is also held at 0 in the cycle of a start pulse,
+whose clear reaches the collars only at the next edge; in release 2.0 a
+pulse arriving in that cycle gave a ``mbist_done`` pulse of one cycle.
+
 12 Verification
 ===============
 
