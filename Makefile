@@ -38,6 +38,7 @@ mutants:
 # Synthesis and layout (tool commands live in tools/)
 # ---------------------------------------------------------------------------
 
+include scripts/base.mk
 include tools/tools.mk
 include tools/flow.mk
 include tools/checks.mk
@@ -74,10 +75,6 @@ release: final
 	$(SIGNOFF) --release --out $(BUILD)/signoff/ambd
 	$(MAKE) own-checks
 
-# The mutant at ambd_traceback.sv:78 loads origin in every cycle but the
-# best-4 result's, and no port can see it: origin is read only once the
-# traceback is done, and by then it holds the same state. The second proof
-# checks the same register at the best-4 result and must fail.
 # Drop maps of both rails from the last whole sign-off run
 ir-map:
 	$(PYTHON) scripts/ir_map.py --ir $(BUILD)/signoff/ambd/ir --die 2142.24 1364.58 --out $(BUILD)/ir

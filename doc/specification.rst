@@ -2094,6 +2094,13 @@ register is unclocked. They stay off the scan chains, which are stitched
 before the bank exists, and with ``SCE`` low they are outside the shift
 path in every mode.
 
+Revision 2.1 uses two spares, the AOI ``spare_3_4_a21oi_0`` and the
+inverter ``spare_3_4_inv_0`` of the group at grid place row 3, column 4
+(about 140 um from the memory-test controller's clear logic), and no spare
+flop. The metal-only ECO (``flow/metal_eco.tcl``) rewires them so that the
+collars' clear also covers element 0 (section 11.2). The other 297 spare
+cells stay tied.
+
 10 Power
 ========
 

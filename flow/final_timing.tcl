@@ -43,6 +43,17 @@ foreach kind {max min} {
     [get_full_name $reference] [get_property $reference arrival_min_rise] \
     [get_property $reference arrival_max_rise] [expr { abs([$path crpr]) * 1e9 }]]
 }
+# Spare cells in use
+foreach pin [get_pins -quiet spare_*/Y] {
+  if { [llength [get_nets -quiet -of_objects $pin]] == 0 } { continue }
+  foreach kind {max min} {
+    set paths [find_timing_paths -through $pin -path_delay $kind -group_path_count 1 -sort_by_slack]
+    if { [llength $paths] == 0 } { continue }
+    set path [lindex $paths 0]
+    puts $report [format "%-6s %-18s %-4s %9.4f %10s %s to %s" $mode $corner $kind [get_property $path slack] spare \
+      [get_full_name $pin] [get_full_name [get_property $path endpoint]]]
+  }
+}
 close $report
 report_checks -path_delay max -digits 4 -format full_clock_expanded
 report_checks -path_delay min -digits 4 -format full_clock_expanded

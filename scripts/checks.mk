@@ -15,10 +15,10 @@ TM2_CHECK = $(PYTHON_EXE) scripts/check_tm2.py
 
 OWN_CHECKS = check-scan check-scan-fault check-xprop check-xprop-fault check-tm2 check-tm2-fault \
              reset-tree reset-tree-fault power-idle power-idle-fault sram-branch sram-branch-fault \
-             mutant-skid mutant-skid-fault mutant-gates mutant-gates-fault
+             mutant-skid mutant-skid-fault mutant-gates mutant-gates-fault gds-layers
 
 .PHONY: check-tm2 check-tm2-fault reset-tree reset-tree-fault sram-branch sram-branch-fault own-checks \
-        mutants-left mutant-skid mutant-skid-fault mutant-gates mutant-gates-fault
+        mutants-left mutant-skid mutant-skid-fault mutant-gates mutant-gates-fault gds-layers gds-layers-fault
 
 # ---------------------------------------------------------------------------
 # TopMetal2 wide-line spacing
@@ -204,3 +204,32 @@ own-checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
+# Layers changed by the metal-only ECO
+# ---------------------------------------------------------------------------
+
+GDS_LAYERS = $(PYTHON_EXE) scripts/gds_layers.py --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+             --allow 'Metal[1-5]|Via[1-4]' --threads 8
+
+# Revision 2.1 against release 2.0's GDS, flattened layer by layer
+# made when missing, never remade here
+LAYER_GDS_IF_MISSING = $(foreach gds,$(FLOW_OUT)/final/ambd.gds $(BASE_OUT)/final/ambd.gds,$(if $(wildcard $(gds)),,$(gds)))
+
+gds-layers: $(LAYER_GDS_IF_MISSING)
+	@mkdir -p $(CHECK_DIR)/gds_layers
+	$(GDS_LAYERS) --before $(BASE_OUT)/final/ambd.gds --after $(FLOW_OUT)/final/ambd.gds \
+	  --out $(CHECK_DIR)/gds_layers/report.txt
+
+# A copy of the base with one Activ box added must fail
+gds-layers-fault: $(LAYER_GDS_IF_MISSING)
+	@mkdir -p $(CHECK_DIR)/gds_layers $(CHECK_SCRATCH)
+	$(GDS_LAYERS) --after $(BASE_OUT)/final/ambd.gds --before $(BASE_OUT)/final/ambd.gds \
+	  --fault-copy $(CHECK_SCRATCH)/gds_layers_fault.gds
+	@if $(GDS_LAYERS) --before $(BASE_OUT)/final/ambd.gds --after $(CHECK_SCRATCH)/gds_layers_fault.gds \
+	    --out $(CHECK_DIR)/gds_layers/fault.txt > $(CHECK_DIR)/gds_layers/fault.log 2>&1; then \
+	  echo "gds-layers-fault: the Activ box passed the check"; exit 1; \
+	elif ! grep -q 'NOT ALLOWED' $(CHECK_DIR)/gds_layers/fault.log; then \
+	  tail -n 5 $(CHECK_DIR)/gds_layers/fault.log; echo "gds-layers-fault: the check stopped before comparing"; exit 1; \
+	else grep 'NOT ALLOWED' $(CHECK_DIR)/gds_layers/fault.log; \
+	  echo "gds-layers-fault: the Activ box failed the check, as it must"; fi
