@@ -250,10 +250,13 @@ To test the twelve SRAMs:
 1. Hold the soft-bit and result ports idle, set ``mbist_mode`` to 1 and run
    ``clk_core`` at 115 MHz.
 2. Raise ``mbist_start`` and hold it high until ``mbist_done`` rises. The
-   rising edge starts the test, and the input is synchronized inside.
-   Give one pulse a test: a second pulse near the end of a running test
-   can raise ``mbist_done`` before the restarted test ends (AMBD
-   Interface Specification, section 7.2).
+   rising edge starts the test, and the input is synchronized inside. A
+   second rising edge during a test starts it again, and ``mbist_done``
+   then rises only at the end of the restarted test. A rising edge in the
+   last two cycles before ``mbist_done`` rises comes too late for the
+   synchronizer and starts a new test after the end, so ``mbist_done``
+   rises for one or two cycles first (AMBD Interface Specification,
+   section 7.2).
 3. Wait for ``mbist_done``, which rises within 5,300 cycles of
    ``clk_core`` (46 us).
 4. Read ``mbist_fail``, which is 1 if any memory failed and is valid while

@@ -596,21 +596,26 @@ test on all twelve SRAMs through their test ports at 115 MHz, using solid
 read on port B. The test starts once for each pulse of ``mbist_start`` that
 is 1 for at least one period of ``clk_core`` after at least one period at
 0, however long the pulse is, and never while ``mbist_start`` stays at 0.
-``mbist_done`` rises when every memory has finished and
-holds until ``mbist_mode`` falls or a pulse starts a new test; ``mbist_fail`` is then 1 if any read
-differed from its expected value. The test takes fewer than 5,300 cycles of
-``clk_core``. A pulse while a test runs starts the test again:
+``mbist_done`` rises when every memory has finished and holds until
+``mbist_mode`` falls or a pulse starts a new test. ``mbist_fail`` is then
+1 if any read differed from its expected value. The test takes fewer than
+5,300 cycles of ``clk_core``. A pulse while a test runs starts the test again:
 ``mbist_done`` stays at 0 until the end of the last test started, which
 comes the test's whole length after that pulse, and ``mbist_fail`` is
 then final and tells of that test alone. ``mbist_start`` passes a
 two-stage synchronizer, so the test sees a pulse at the second edge of
-``clk_core`` after it rises, and for this purpose a test runs until the
-edge at which ``mbist_done`` rises. A pulse that rises in one of the last
-two cycles before ``mbist_done`` rises is seen only after that edge: it
-starts a new test after the end of the first, so ``mbist_done`` rises at
-the end of the first test with that test's final ``mbist_fail``, falls one
-or two cycles later, and rises again at the end of the new test. The
-soft-bit and result ports must be idle in this mode, and the memories'
+``clk_core`` after it rises, and a test runs until the edge at which
+``mbist_done`` rises. A pulse that rises in one of the last two cycles
+before ``mbist_done`` rises is seen at or after that edge, so it starts a
+new test after the end of the first: ``mbist_done`` rises at the end of
+the first test with that test's final ``mbist_fail``, and falls again. A
+pulse that starts a test while ``mbist_done`` is 1 makes it fall at the
+third edge of ``clk_core`` after the pulse rises, which is one cycle after
+the end for a pulse that rises two cycles before it and two cycles after
+the end for one that rises one cycle before it. A core reset clears
+``mbist_done`` and ``mbist_fail``.
+
+The soft-bit and result ports must be idle in this mode, and the memories'
 contents are lost: a core reset must follow before functional use.
 
 The test runs the six elements of the following table in order. An element
