@@ -270,3 +270,101 @@ run that covers it.
      - The locked mbist run lowers the mode, and the drain of two cycles was
        measured. The claim about the decoder's gates was dropped.
      - Locked bench run mbist with the collar gate assertions
+
+Revision 2.1
+============
+
+The memory test's restart fix and the plan of its metal-only ECO were
+reviewed by working concrete cases through the RTL, the routed netlists
+and the layout: a second pulse at every offset of a test in simulation,
+clean and with faults that stay or that only the first test sees; a
+port-level model of the AMBD Interface Specification, section 7.2, run
+against random pulses, drops of ``mbist_mode`` and core resets; and proofs
+that the next-state logic of each changed register in the base, ECO and
+resynthesized netlists equals its RTL. The review ran alongside the first
+two ECO layout runs (R28 and R29), not ahead of them, and none of its
+findings changed the layout. The following table gives each finding, with
+its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - In release 2.0 a restart in the cycle of a failing read of the
+       aborted test, or the cycle after it, let that read set ``fail``
+       after the clear. With a stuck 1 at word 255 of FIFO SRAM 1 present
+       only in the first test, a clean restarted test reported a failure
+       for pulses 1,023, 1,024, 3,073, 3,074, 4,864 and 4,865 cycles after
+       the first.
+     - Moderate
+     - The clear through element M0 covers it, as it covers the last-read
+       flag. The AMBD Design Specification, section 11.2, states it.
+     - Bench run restart, case of a fault that only the first test sees;
+       the review's sweep of every offset
+   * - ER-2
+     - Release 2.0's restart run swept only 2 to 8 cycles before the end
+       and accepted ``mbist_done`` after either pulse, so neither half of
+       the fix had a test.
+     - Moderate
+     - The restart run demands the exact rise after each second pulse, and
+       the exact fall and second rise after the last two cycles.
+     - Bench run restart, which fails on release 2.0's RTL and on each
+       half of the fix removed (``runs/testbench_2_1.rst``)
+   * - ER-3
+     - The locked SRAM models' March C- checker reports an error when a
+       restart's first write at address 0 meets the write that the aborted
+       test was due to make there, for pulses 1,537 and 4,607 cycles after
+       the first (start of M2, end of M4). The design is right, and the
+       models cannot tell the two tests apart.
+     - Minor
+     - None in the design. The restart run keeps its pulses off these two
+       offsets, and the record lists it as a limit of the models.
+     - The review's sweep of every offset
+   * - ER-4
+     - ``mbist_mode`` low for one or two cycles in the last four cycles of
+       a test stops the sequencer, yet ``mbist_done`` still rises at the
+       normal end, and ``mbist_fail`` then holds only the last reads. Release
+       2.0 behaves the same.
+     - Minor
+     - ``mbist_mode`` is a static test pin. The AMBD Interface
+       Specification, section 7.2, now says that it must stay at 1 for the
+       whole test and that a new pulse must follow a drop.
+     - Not covered by the bench, as it lies outside the specified use
+   * - ER-5
+     - Removing metal fill beside the new wires lowers the local metal
+       density, which sign-off does not check.
+     - Minor
+     - The kit's density rules were run on release 2.0's and revision
+       2.1's GDS (``runs/eco_2_1.rst``, section 7).
+     - The density run of R29
+   * - ER-6
+     - The spare AOI, a ``sg13g2_a21oi_1``, now drives the collars' clear
+       net, about 53 fF with 209 um of wire.
+     - Minor
+     - None needed. Its transition and delay are far inside the limits,
+       and the paths through the spares have +3.33 ns of setup and
+       +0.44 ns of hold at the corners that bind them.
+     - Routed timing of the spare paths, sign-off electrical and slack
+       checks
+   * - ER-7
+     - A pulse that rises close to a clock edge may be taken one edge
+       later, so the boundary between a restart and a short ``mbist_done``
+       pulse is uncertain by one cycle.
+     - Minor
+     - The AMBD Interface Specification, section 7.2, says so.
+     - Not covered, since the bench changes test pins away from the edges
+   * - ER-8
+     - Capture responses of the 26 changed registers differ from release
+       2.0's, so scan patterns made on release 2.0's netlist would
+       mismatch.
+     - Minor
+     - The AMBD Integration Notes, section 7.2, ask for patterns to be
+       generated again. Scan shift is unchanged.
+     - Sign-off equivalence with ``scan_en`` at 0, ``make check-scan`` on
+       the ECO netlist

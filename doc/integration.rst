@@ -264,6 +264,11 @@ To test the twelve SRAMs:
 5. Set ``mbist_mode`` to 0 and apply a core reset before functional use,
    because the test overwrites the memories.
 
+Revision 2.1 changes the next-state logic of the 24 collar flags and of
+``mbist_done`` and ``mbist_fail``. Scan shift is unchanged, but capture
+responses of these registers differ from release 2.0's, so scan patterns
+made on release 2.0's netlist must be generated again on revision 2.1's.
+
 7.3 Clock gates
 ---------------
 

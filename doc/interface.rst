@@ -604,8 +604,9 @@ is 1 for at least one period of ``clk_core`` after at least one period at
 comes the test's whole length after that pulse, and ``mbist_fail`` is
 then final and tells of that test alone. ``mbist_start`` passes a
 two-stage synchronizer, so the test sees a pulse at the second edge of
-``clk_core`` after it rises, and a test runs until the edge at which
-``mbist_done`` rises. A pulse that rises in one of the last two cycles
+``clk_core`` after it rises, or at the third if it rises within the
+synchronizer's setup and hold window of an edge, and a test runs until the
+edge at which ``mbist_done`` rises. A pulse that rises in one of the last two cycles
 before ``mbist_done`` rises is seen at or after that edge, so it starts a
 new test after the end of the first: ``mbist_done`` rises at the end of
 the first test with that test's final ``mbist_fail``, and falls again. A
@@ -613,7 +614,8 @@ pulse that starts a test while ``mbist_done`` is 1 makes it fall at the
 third edge of ``clk_core`` after the pulse rises, which is one cycle after
 the end for a pulse that rises two cycles before it and two cycles after
 the end for one that rises one cycle before it. A core reset clears
-``mbist_done`` and ``mbist_fail``.
+``mbist_done`` and ``mbist_fail``. ``mbist_mode`` must stay at 1 for the
+whole test: lowering it stops the test, and a new pulse must follow.
 
 The soft-bit and result ports must be idle in this mode, and the memories'
 contents are lost: a core reset must follow before functional use.

@@ -2287,6 +2287,10 @@ element 5 (or the cycle after it) left that flag in the pipeline, and it set
 done one or two cycles after the clear, so ``mbist_done`` rose at the end
 of the first test and stayed at 1. Element 0 lasts 512 cycles, far longer
 than the pipeline, so the restarted test now begins with clear collars.
+The same holds for a failing read of the aborted test: in release 2.0 a
+restart in its cycle or the cycle after it let the read set ``fail`` after
+the clear, so a clean restarted test could report a failure that only the
+aborted test saw.
 The controller's done is also held at 0 in the cycle of a start pulse,
 whose clear reaches the collars only at the next edge; in release 2.0 a
 pulse arriving in that cycle gave a ``mbist_done`` pulse of one cycle.
