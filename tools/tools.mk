@@ -52,5 +52,5 @@ eqcheck-synth: $(SYNTH_DIR)/ambd.v
 # ---------------------------------------------------------------------------
 
 # The placement is the base's, so it is compared with release 2.0's RTL
-equiv-place: build/place/ambd.v $(BASE_SYNTH_DIR)/ambd.v
-	tclsh tools/eqcheck.tcl build/place/ambd.v $(BASE_SYNTH_DIR)/stages build/eqcheck/place scan
+equiv-place: build/place/ambd.v $(BASE_SYNTH_DIR)/ambd.v $(BASE_RTL)/release_2_0.ok
+	EQCHECK_RTL=$(BASE_RTL) tclsh tools/eqcheck.tcl build/place/ambd.v $(BASE_SYNTH_DIR)/stages build/eqcheck/place scan
