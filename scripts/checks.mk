@@ -15,10 +15,12 @@ TM2_CHECK = $(PYTHON_EXE) scripts/check_tm2.py
 
 OWN_CHECKS = check-scan check-scan-fault check-xprop check-xprop-fault check-tm2 check-tm2-fault \
              reset-tree reset-tree-fault power-idle power-idle-fault sram-branch sram-branch-fault \
-             mutant-skid mutant-skid-fault mutant-gates mutant-gates-fault gds-layers
+             mutant-skid mutant-skid-fault mutant-gates mutant-gates-fault gds-layers \
+             release-digests release-digests-fault
 
 .PHONY: check-tm2 check-tm2-fault reset-tree reset-tree-fault sram-branch sram-branch-fault own-checks \
-        mutants-left mutant-skid mutant-skid-fault mutant-gates mutant-gates-fault gds-layers gds-layers-fault
+        mutants-left mutant-skid mutant-skid-fault mutant-gates mutant-gates-fault gds-layers gds-layers-fault \
+        release-digests release-digests-fault
 
 # ---------------------------------------------------------------------------
 # TopMetal2 wide-line spacing
@@ -233,3 +235,27 @@ gds-layers-fault: $(LAYER_GDS_IF_MISSING)
 	  tail -n 5 $(CHECK_DIR)/gds_layers/fault.log; echo "gds-layers-fault: the check stopped before comparing"; exit 1; \
 	else grep 'NOT ALLOWED' $(CHECK_DIR)/gds_layers/fault.log; \
 	  echo "gds-layers-fault: the Activ box failed the check, as it must"; fi
+
+# ---------------------------------------------------------------------------
+# Released layouts against their recorded digests
+# ---------------------------------------------------------------------------
+
+RELEASE_DIGESTS = runs/release_digests.txt
+
+release-digests: $(LAYER_GDS_IF_MISSING)
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/gds_digest.py --check $(RELEASE_DIGESTS) 2>&1 | tee $(CHECK_DIR)/release_digests.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# A list with one digest changed must fail
+release-digests-fault: $(LAYER_GDS_IF_MISSING)
+	@mkdir -p $(CHECK_DIR) $(CHECK_SCRATCH)
+	awk '!done && /^[0-9a-f]/ { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2); done = 1 } { print }' \
+	  $(RELEASE_DIGESTS) > $(CHECK_SCRATCH)/release_digests_fault.txt
+	@if $(PYTHON) scripts/gds_digest.py --check $(CHECK_SCRATCH)/release_digests_fault.txt \
+	    > $(CHECK_DIR)/release_digests_fault.log 2>&1; then \
+	  echo "release-digests-fault: the changed digest passed the check"; exit 1; \
+	elif ! grep -q '^DIFFERS' $(CHECK_DIR)/release_digests_fault.log; then \
+	  tail -n 3 $(CHECK_DIR)/release_digests_fault.log; echo "release-digests-fault: the check stopped before comparing"; exit 1; \
+	else grep '^DIFFERS' $(CHECK_DIR)/release_digests_fault.log; \
+	  echo "release-digests-fault: the changed digest failed the check, as it must"; fi
