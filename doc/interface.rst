@@ -193,8 +193,10 @@ clears and its minimum length.
      - Minimum length
    * - ``rst_core_n``
      - Ingest, both soft-bit banks' ownership, the decoder, the result FIFO,
-       the status counters, the core's copy of the configuration and the
-       subframe sequence number. The APB registers keep their values.
+       the status counters, the core's copy of the configuration, the
+       subframe sequence number and the memory test with its outputs
+       ``mbist_done`` and ``mbist_fail``. The APB registers keep their
+       values.
      - 4 periods of ``clk_apb`` (80 ns in the functional mode)
    * - ``rst_apb_n``
      - The APB registers (to their reset values) and the APB side of both

@@ -2377,9 +2377,14 @@ together take less than 40 seconds of simulation.
        32 to 63 reach. Fails on any lost or changed record
      -
    * - ``restart``
-     - The memory test, then a second start pulse 1 to 7 cycles before its
-       end. ``mbist_done`` must rise one test length after either pulse,
-       with ``mbist_fail`` at 0
+     - The memory test's length L, then 24 episodes after a core reset
+       each: a second start pulse 2 to 4 cycles after the first, at the
+       ends of elements M0, M2 and M4, and 3 to 18 cycles before the first
+       test's end (a planted fault at 5, a fault in the first test alone at
+       6). ``mbist_done`` is judged at every edge: 0 until exactly L after
+       the second pulse, then 1 with the due ``mbist_fail``. Pulses 1 and 2
+       cycles before the end must give the first test's end, the fall at
+       the third edge and the second end
      -
 
 The testbench changes the test pins a tenth of a ``clk_core`` period
