@@ -263,6 +263,33 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 
      - ``release.rst``
+   * - R28
+     - revision 2.1 ECO trial, SIGNOFF FAIL (DRC, fill spacing)
+     - +0.769
+     - 0
+     - +0.130
+     - 
+     - 18
+     - 
+     - ``eco_2_1.rst``
+   * - R29
+     - revision 2.1 ECO, DRC, LVS, antenna and frozen alone
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``eco_2_1.rst``
+   * - R30
+     - revision 2.1, SIGNOFF PASS (not a release)
+     - +0.769
+     - 0
+     - +0.130
+     - 
+     - 0
+     - 566,528
+     - ``eco_2_1.rst``, ``testbench_2_1.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -361,3 +388,14 @@ record check passing; the own checks passed 16 of 16. It releases revision
 R27 is ``make signoff`` from a clean clone of commit c448ab4 after
 release 2.0: SIGNOFF PASS with R10's figures, so that commit still
 rebuilds release 1.1 (``release.rst``).
+R28 to R30 are revision 2.1, the metal-only ECO on release 2.0's routed
+layout (``eco_2_1.rst``). R28 is the first ECO layout, whose stage did not
+yet clear the base's metal fill beside the new wires; its whole sign-off,
+on an intermediate testbench, failed only on 18 fill-spacing markers. R29
+is the layout of the committed stage (cca2a09), which removes that fill;
+DRC, LVS, antenna and frozen passed on it alone, and the kit's density
+rules gave release 2.0's figures within 0.01 points. R30 is the whole
+sign-off with ``--record`` on the files of commit f661c09, whose
+testbench has the rewritten ``restart`` run, on R29's layout: SIGNOFF
+PASS, every goal met, frozen with no cell added or moved and 8 nets
+rerouted, and 26 of 30 and 19 of 20 mutants caught.

@@ -7,18 +7,22 @@ of revision 2.0 (frozen at commit c82ffdd) the testbench of release 1.1
 caught 25 of the 30 drawn mutants (runs R22, R24), against a bar of 26.
 With the runs ``rows`` and ``restart`` added (``runs/testbench_2_0.rst``)
 it catches 27 of 30, and 19 of the 20 drawn in control logic against 14
-(run R25). This record gives the survivors, what the sign-off command
-does with them, and the project's own checks that answer the three that
-its analysis leaves undecided.
+(run R25). On revision 2.1's RTL, with the rewritten ``restart`` run
+(``runs/testbench_2_1.rst``), it catches 26 of 30 and 19 of 20 (run R30):
+the survivors are R25's and mutant 2, which only release 2.0's restart
+fault made visible (section 1). This record gives the survivors, what the
+sign-off command does with them, and the project's own checks that answer
+the three that its analysis leaves undecided.
 
 1 Survivors
 ===========
 
-The following table gives the survivors of run R25 (numbers as in its
-``mutants/mutants.csv``). Mutants 2 (``read_last`` of the collar of
-soft-bit SRAM 4 inverted) and 20 (address bit 8 of soft-bit SRAM 2
-inverted at the macro), survivors at the release bars before, are caught
-by the runs ``restart`` and ``rows``.
+The following table gives the survivors of runs R25 and R30 (numbers as
+in their ``mutants/mutants.csv``, the same draw apart from the changed
+file). Mutants 2 (``read_last`` of the collar of soft-bit SRAM 4
+inverted) and 20 (address bit 8 of soft-bit SRAM 2 inverted at the
+macro), survivors at the release bars before, were caught in R25 by the
+runs ``restart`` and ``rows``; mutant 20 still is in R30.
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +41,15 @@ by the runs ``restart`` and ``rows``.
        assertions in every testbench run (section 4), which the mutation
        check leaves out. The command's set-aside analysis for a gate's
        test pin stops undecided.
+   * - 2 (R30)
+     - ``read_last`` of the collar of soft-bit SRAM 4 inverted
+     - Changes no output in revision 2.1. The inverted flag sets that
+       collar's done bit early in every test, but ``mbist_done`` is the
+       AND of all twelve done bits, which the same last flag sets at the
+       same edge, so the early bit stays hidden. In release 2.0 the
+       restart fault's stale flags set the other collars' bits one cycle
+       before this one, and R25's ``restart`` run saw ``mbist_done`` one
+       cycle late. Read from the RTL and not proved; no test can catch it.
    * - 30
      - ``u_mbist.active_delay[1]`` inverted
      - Holds the collar gates open when idle and shuts them a cycle early

@@ -8,11 +8,11 @@ ambd,core_area_um2,2.81681e+06
 ambd,die_area_um2,2.92326e+06
 ambd,excepted_endpoints,1256
 ambd,exceptions,25
-ambd,hold_slack_ns,0.130786
+ambd,hold_slack_ns,0.130279
 ambd,max_delays_ns,8.7
 ambd,period_ns,8.7
-ambd,power_mw,38.6727
+ambd,power_mw,38.6733
 ambd,setup_slack_ns,0.768982
-ambd,synth_cells,24773
+ambd,synth_cells,24891
 ambd,timed_endpoints,43492
-ambd,wire_length_um,2.10737e+06
+ambd,wire_length_um,2.10787e+06
