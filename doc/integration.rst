@@ -13,7 +13,9 @@ this terminal to the MAC processor. The block is one hardened level,
 ports and registers is given in the AMBD Interface Specification, and its
 construction in the AMBD Design Specification. These notes give what the
 chip team needs to place it, feed it and time it. They describe revision
-2.0, whose views ``make handoff-all`` writes from sign-off run R19; the
+2.1, whose views ``make handoff-all`` writes from sign-off run R30.
+Revision 2.1 is release 2.0's layout with a metal-only change (section 2),
+so every figure of release 2.0 holds for it unless given otherwise; the
 outline, pins and supply taps are those of release 1.1, and where a figure
 of release 1.1 differs it is given beside it.
 
@@ -60,13 +62,20 @@ sign-off run, with a README that lists each file.
      - Static drop of VDD and VSS at the power-virus power, with the taps
        as sources
 
-The GDS holds no metal or active fill. The kit's density rules, run once
-on the revision 2.0 layout (run R17), fail on the bare block: global
-Activ, Metal1 to Metal4 density under 35%, and Metal2 to Metal4 coverage
-under 25% in several 800 x 800 um windows. The chip's fill must bring the
-block's area to those densities; the block's timing and drop were signed
-off without fill, so fill inside its outline adds capacitance that its
-sign-off did not see.
+The GDS holds the flow's metal fill on Metal1 to TopMetal2, but no Activ
+or GatPoly fill. The kit's density rules fail on the block (runs R17 and
+R29): global Activ and Metal1 to Metal4 density under 35%, and Metal2 to
+Metal4 coverage under 25% in several 800 x 800 um windows. The chip's fill
+must bring the block's area to those densities, and fill that the chip
+adds inside the block's outline adds capacitance that the block's sign-off
+did not see.
+
+Revision 2.1 changes eight masks against release 2.0: Metal2, Metal3,
+Metal4, Metal5, Via1, Via2, Via3 and Via4. Every base layer, Metal1,
+TopVia1, TopMetal1, TopVia2 and TopMetal2 are release 2.0's. The metal-only
+ECO reroutes eight nets and removes 63 fill shapes on Metal2 to Metal5
+beside the new wires, which moves no layer's global density by more than
+0.01 points (``runs/eco_2_1.rst``, sections 5 and 6).
 
 3 Pins
 ======
