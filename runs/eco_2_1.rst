@@ -279,17 +279,21 @@ The following table gives R30's figures against release 2.0's (R19, R26).
      - 26, 14
    * - Frozen: cells added, removed, resized, moved; nets rerouted
      -
-     - 0, 0, 0, 0; 8
+     - 0, 0, 0, 0; 9
      - 0 added, 0 moved
 
 The frozen check held the ports, clock tree, placement, base layers, pins,
 pin order, outline and the TopVia1 to TopMetal2 layers against release
-2.0's DEF. ``equiv`` proved all 4,906 registers' next states, clocks and
+2.0's DEF. It counts 9 nets rerouted from R29 on and 8 on R28's layout. A
+comparison of the two DEF files finds the eight nets of section 3 changed
+in their NETS sections and the removed fill in their FILLS sections, so
+the ninth is taken to be the fill; the check's own list was not read. ``equiv`` proved all 4,906 registers' next states, clocks and
 resets and all 102 outputs of the ECO netlist equal to the resynthesized
 revision 2.1 netlist, and ``rtl`` equal to revision 2.1's RTL, with
 ``scan_en`` at 0. Every testbench run passed on both netlists from three
 random starts and from all ones, ``restart`` and ``mbist`` with their
-planted faults included. The hold slack is 1 ps under R26's at the worst
+planted faults included. Coverage is release 2.0's: 99.60% of lines and
+98.97% of branches. The hold slack is 1 ps under R26's at the worst
 endpoint, which is not an ECO net. The routed timing of the flow
 (``make final-timing``) gives the paths through the spares:
 

@@ -290,6 +290,24 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 566,528
      - ``eco_2_1.rst``, ``testbench_2_1.rst``
+   * - R31
+     - clean clone, ``make release``, SIGNOFF PASS
+     - +0.769
+     - 0
+     - +0.130
+     - 
+     - 0
+     - 566,528
+     - ``release.rst``
+   * - R32
+     - clean clone of 2.0, ``make release``, SIGNOFF PASS
+     - +0.769
+     - 0
+     - +0.131
+     - 
+     - 0
+     - 566,528
+     - ``release.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -397,5 +415,13 @@ DRC, LVS, antenna and frozen passed on it alone, and the kit's density
 rules gave release 2.0's figures within 0.01 points. R30 is the whole
 sign-off with ``--record`` on the files of commit f661c09, whose
 testbench has the rewritten ``restart`` run, on R29's layout: SIGNOFF
-PASS, every goal met, frozen with no cell added or moved and 8 nets
-rerouted, and 26 of 30 and 19 of 20 mutants caught.
+PASS, every goal met, frozen with no cell added or moved and 9 nets
+rerouted (the eight changed nets and, as read, the removed fill), and 26 of 30 and 19 of 20 mutants caught.
+R31 is ``make release`` from a clean clone of commit c362586, followed by
+``make handoff-all``: release 2.0's layout and revision 2.1's came out
+equal to the recorded digests, and the whole sign-off at the release bars
+gave SIGNOFF PASS with the lock, frozen and record checks passing; the own
+checks passed 19 of 19. It releases revision 2.1 (``release.rst``).
+R32 is ``make release`` from a clean clone of commit de4f653 while
+revision 2.1 was in work: SIGNOFF PASS with R19's layout byte for byte, so
+that commit still rebuilds release 2.0 (``release.rst``).

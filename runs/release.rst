@@ -1,16 +1,98 @@
-========================================================================
-Releases from a Clean Clone (R9, R11, R16, R18, R21, R22, R24, R26, R27)
-========================================================================
+==================================================================================
+Releases from a Clean Clone (R9, R11, R16, R18, R21, R22, R24, R26, R27, R31, R32)
+==================================================================================
 
 Each release is checked by running ``make signoff`` and then ``make
 handoff-all`` in a clean clone of its commit, with an empty build folder
 and an empty home folder, on this machine, with nothing taken from earlier
-runs. R26 is that run for release 2.0, with ``make release``, R11 for
-release 1.1 and R9 for release 1.0. R27 repeated ``make signoff`` for
-release 1.1 after release 2.0. R16, R18, R21, R22 and R24 are ``make
-release`` for revision 2.0 before it passed.
+runs. R31 is that run for release 2.1, with ``make release``, R26 for
+release 2.0, R11 for release 1.1 and R9 for release 1.0. R32 repeated
+``make release`` for release 2.0 after revision 2.1 was built, and R27
+``make signoff`` for release 1.1 after release 2.0. R16, R18, R21, R22 and
+R24 are ``make release`` for revision 2.0 before it passed.
 
-1 Release 2.0 (R26)
+1 Release 2.1 (R31)
+===================
+
+Release 2.1 is commit c362586. ``make release`` ran in a clean clone of it
+beside the project's folder, so that the lock check had the locked files
+to compare, with the build folder an empty folder under ``/var/cache``
+and an empty home folder (R31). It recovered release 2.0's RTL by
+reversing the revision's patch and checked it against release 2.0's sums,
+synthesized it and built release 2.0's layout to GDS, synthesized
+revision 2.1's RTL, applied the metal-only ECO to the base's routed
+database, ran the whole sign-off at the release bars and then the
+project's own checks; ``make handoff-all`` then wrote and checked the
+hand-off views, exit 0. Both together took 44 minutes.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 102 s
+   PASS  equiv        6 of 6 items passed, 154 s
+   PASS  frozen       11 of 11 items passed, 309 s
+   PASS  rtl          6 of 6 items passed, 363 s
+   PASS  gatesim      24 of 24 items passed, 493 s
+   PASS  mutants      2 of 2 items passed, 535 s
+   PASS  lvs          12 of 12 items passed, 1065 s
+   PASS  drc          3 of 3 items passed, 1088 s
+   PASS  goals        20 of 20 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ambd: 31 passed; not applicable: rebuilt, levels, faults
+   ...
+   19 passed, 0 failed
+
+The following table gives the SHA-256 of the released layouts, which
+``runs/release_digests.txt`` records and ``make release-digests`` (one of
+the own checks) compared with R31's build. A GDS records the time it was
+written, so its digest is taken with the time stamps of its library and
+cell records cleared (``scripts/gds_digest.py``); with them cleared, the
+GDS of R19, R26, R31's base and R32 give one digest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Layout
+     - File
+     - SHA-256
+   * - Release 2.0 (base)
+     - DEF
+     - ``67ce057252a10352c7789d3f18eca1a1fb0301538f46040ab176202c06260403``
+   * - Release 2.0 (base)
+     - GDS, cleared
+     - ``515c8077deab228166471432d95b09cd678344ff271bc6821e22f7711dbc1904``
+   * - Release 2.1
+     - DEF
+     - ``5132266a23440d9b3e4983dff9157135c9db31c764006da7e40999334b633ac7``
+   * - Release 2.1
+     - GDS, cleared
+     - ``1db6a6ad51d1bd4418a16ae85a6ec3833e2791cc2d5d82e4708cd545b62ab8b4``
+
+The base's DEF equals R19's and R26's byte for byte, and revision 2.1's
+equals R30's. The frozen check held every cell, the clock tree, the pins,
+the outline and the top metals against the base, with 9 nets rerouted
+by its count (``runs/eco_2_1.rst``, section 7).
+The record check compared the main figures with ``runs/signoff.csv``
+(R30) and passed 19 of 19. Every goal passed, the mutation check caught 26
+of 30 and 19 of 20 with the design's testbench alone, and the gate-level
+simulation passed all twelve testbench runs, the new ``restart`` included,
+on the synthesized and the final netlists. Revision 2.1 is therefore
+released at commit c362586 (README).
+
+2 Release 2.0 rebuilt (R32)
+===========================
+
+``make release`` ran in a clean clone of commit de4f653 beside the
+project's folder, with an empty build folder under ``/var/cache`` and an
+empty home folder, while revision 2.1 was in work (R32). It gave
+**SIGNOFF PASS** at the release bars (30 passed, lock 3 of 3, goals 20 of
+20, record 19 of 19) and the own checks passed 16 of 16, in 34 minutes.
+Its DEF equals R19's byte for byte and its GDS gives the recorded digest
+with the time stamps cleared, so release 2.0's commit still rebuilds
+release 2.0.
+
+3 Release 2.0 (R26)
 ===================
 
 Release 2.0 is commit de4f653. ``make release`` ran in a clean clone of it
@@ -48,7 +130,7 @@ gate-level simulation passed all twelve testbench runs on the synthesized
 and the final netlists, and coverage was 99.60% of lines and 98.97% of
 branches. Revision 2.0 is therefore released at commit de4f653 (README).
 
-2 Revision 2.0 (R24)
+4 Revision 2.0 (R24)
 ====================
 
 ``make release`` ran in a clean clone of commit dc9e117, with an empty
@@ -70,7 +152,7 @@ reason changes nothing here. ``make own-checks``, which ``make release``
 does not reach after a failed sign-off, was then run in the same clone and
 passed 16 of 16 in 12 minutes, the stand-ins for the mutants included.
 
-3 Revision 2.0 (R21, R22)
+5 Revision 2.0 (R21, R22)
 =========================
 
 ``make release`` ran in a clean clone of commit ab93156, which holds the
@@ -103,7 +185,7 @@ check had nothing to compare in either clone, which holds no lock beside
 it; in the project's folder it passed in R19. Revision 2.0 is therefore
 still not released (README).
 
-4 Revision 2.0 (R18)
+6 Revision 2.0 (R18)
 ====================
 
 ``make release`` ran in a clean clone of commit c9f7510, which holds the
@@ -134,7 +216,7 @@ bench catches the collar and address mutants in a sign-off run, but does
 not count at a release. Revision 2.0 is therefore still not released
 (README).
 
-5 Revision 2.0 (R16)
+7 Revision 2.0 (R16)
 ====================
 
 ``make release`` ran in a clean clone of commit 0da9d31, which holds the
@@ -160,7 +242,7 @@ At a release the extra bench does not count, so the mutation check takes
 the locked testbench's 25 of 30, and an open item fails instead of being
 listed. Revision 2.0 is therefore not released (README).
 
-6 Release 1.1 (R11, R27)
+8 Release 1.1 (R11, R27)
 ========================
 
 R27 is ``make signoff`` in a clean clone of commit c448ab4, made after
@@ -239,7 +321,7 @@ handoff-all``: ``make prove-origin`` was last run on the frozen RTL for
 R8, and ``make timing-record`` and ``make ir-tiles`` were run on R10 in
 the project's folder only.
 
-7 Release 1.0 (R9)
+9 Release 1.0 (R9)
 ==================
 
 Release 1.0 is commit 879da3b. A clean clone of it, with an empty build
