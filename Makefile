@@ -6,10 +6,29 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 BUILD   := build
 SIGNOFF := signoff run signoff/ambd.toml
+SIGNOFF_2_1 := signoff run signoff/ambd_2_1.toml
 
-.PHONY: all tables cases test-model bench mutants early place-checks ci signoff release ir-map handoff-all clean
+# Release 2.0's layout, the frozen design
+LAYOUT_2_0 := build/final
 
-all: final
+# Revision 2.1, the metal-only ECO on it
+include eco/revision_2_1/revision_2_1.mk
+LAYOUT_2_1 := $(REV_DIR)/final
+
+# The layout, RTL and design file that the checks judge: release 2.0's
+# unless a target below names revision 2.1's
+LAYOUT_DIR   ?= $(LAYOUT_2_0)
+CHECK_RTL    ?= rtl
+CHECK_DESIGN ?= design.json
+
+# Proof that revision 2.1's surviving collar mutant changes no output
+READ_LAST_CHECKS = mutant-read-last mutant-read-last-fault
+
+.PHONY: all tables cases test-model bench bench-2-1 mutants mutants-2-1 early place-checks ci \
+        signoff release own-checks own-checks-2-0 own-checks-2-1 own-checks-release \
+        ir-map handoff-all handoff-all-2-0 clean
+
+all: final final-2-1
 
 # ---------------------------------------------------------------------------
 # Generated tables and test cases
@@ -34,15 +53,23 @@ bench:
 mutants:
 	$(SIGNOFF) --only mutants --out $(BUILD)/signoff/mutants
 
+# Revision 2.1's testbench and mutants on the patched copy
+bench-2-1: $(REV_STAMP)
+	$(SIGNOFF_2_1) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_2_1
+
+mutants-2-1: $(REV_STAMP)
+	$(SIGNOFF_2_1) --only mutants --out $(BUILD)/signoff/mutants_2_1
+
 # ---------------------------------------------------------------------------
 # Synthesis and layout (tool commands live in tools/)
 # ---------------------------------------------------------------------------
 
-include scripts/base.mk
 include tools/tools.mk
 include tools/flow.mk
+include tools/revision_2_1.mk
 include tools/checks.mk
 include scripts/checks.mk
+-include scripts/read_last.mk
 include scripts/handoff.mk
 include tools/handoff.mk
 include tools/record.mk
@@ -65,22 +92,68 @@ place-checks: place
 ci:
 	bash scripts/ci.sh
 
-# The whole sign-off, then the project's own checks that it does not make
-signoff: final
-	$(SIGNOFF) --out $(BUILD)/signoff/ambd
+# Both configurations are judged side by side, each in its own folder, and
+# each log is printed once both have ended
+SIGNOFF_BOTH = \
+	mkdir -p $(BUILD)/signoff; \
+	$(SIGNOFF) $(1) --out $(BUILD)/signoff/ambd > $(BUILD)/signoff/ambd.log 2>&1 & first=$$!; \
+	$(SIGNOFF_2_1) $(1) --out $(BUILD)/signoff/ambd_2_1 > $(BUILD)/signoff/ambd_2_1.log 2>&1 & second=$$!; \
+	wait $$first; status_2_0=$$?; wait $$second; status_2_1=$$?; \
+	cat $(BUILD)/signoff/ambd.log $(BUILD)/signoff/ambd_2_1.log; \
+	test $$status_2_0 -eq 0 -a $$status_2_1 -eq 0
+
+# The whole sign-off of both layouts, then the project's own checks
+signoff: final final-2-1
+	$(call SIGNOFF_BOTH,)
 	$(MAKE) own-checks
 
 # The same at the release bars, under which no item may be open
-release: final
-	$(SIGNOFF) --release --out $(BUILD)/signoff/ambd
+release: final final-2-1
+	$(call SIGNOFF_BOTH,--release)
 	$(MAKE) own-checks
 
-# Drop maps of both rails from the last whole sign-off run
-ir-map:
-	$(PYTHON) scripts/ir_map.py --ir $(BUILD)/signoff/ambd/ir --die 2142.24 1364.58 --out $(BUILD)/ir
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
 
-# Views for chip integration, from the last whole sign-off run
-handoff-all: handoff check-handoff
+# Revision 2.1's layout, copy, timing and sign-off run
+REV_VARS = LAYOUT_DIR=$(LAYOUT_2_1) FINAL_DEF=$(LAYOUT_2_1)/ambd.def TIMING_DIR=$(REV_DIR)/timing \
+           CHECK_RTL=$(REV_DIR)/rtl CHECK_DESIGN=$(REV_DESIGN) \
+           CHECK_DIR=$(REV_DIR)/checks CHECK_SCRATCH=$(REV_DIR)/checks-work \
+           POWER_DIR=$(REV_DIR)/power_idle POWER_SCRATCH=$(REV_DIR)/power-work \
+           SIGNOFF_RUN=$(BUILD)/signoff/ambd_2_1 IR_DIR=$(REV_DIR)/ir IR_SCRATCH=$(REV_DIR)/ir-work \
+           RECORD_DIR=$(REV_DIR)/records/timing RECORD_SCRATCH=$(REV_DIR)/record-work/timing \
+           HANDOFF_DIR=$(BUILD)/handoff HANDOFF_SCRATCH=$(REV_DIR)/handoff-work \
+           HANDOFF_CHECK=$(REV_DIR)/checks/handoff
+
+own-checks-2-0:
+	$(MAKE) --no-print-directory own-checks-set
+
+own-checks-2-1: $(REV_STAMP)
+	$(MAKE) --no-print-directory own-checks-set OWN_CHECKS="$(LAYOUT_CHECKS) $(READ_LAST_CHECKS)" $(REV_VARS)
+
+own-checks-release:
+	$(MAKE) --no-print-directory own-checks-set OWN_CHECKS="$(RELEASE_CHECKS)"
+
+# The three sets run side by side, each printing its output when it ends
+own-checks:
+	$(MAKE) --no-print-directory -k -j3 -O own-checks-2-0 own-checks-2-1 own-checks-release
+
+# ---------------------------------------------------------------------------
+# Views for chip integration
+# ---------------------------------------------------------------------------
+
+# Drop maps of both rails from revision 2.1's last whole sign-off run
+ir-map:
+	$(PYTHON) scripts/ir_map.py --ir $(BUILD)/signoff/ambd_2_1/ir --die 2142.24 1364.58 --out $(REV_DIR)/ir
+
+# Views of revision 2.1, the current release, from its last sign-off run
+handoff-all:
+	$(MAKE) --no-print-directory handoff check-handoff $(REV_VARS)
+
+# Views of release 2.0 from its last sign-off run
+handoff-all-2-0:
+	$(MAKE) --no-print-directory handoff check-handoff HANDOFF_DIR=$(BUILD)/handoff_2_0
 
 clean:
 	rm -rf $(BUILD)/*

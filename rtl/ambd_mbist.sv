@@ -172,13 +172,7 @@ module ambd_mbist (
   logic [1:0]  active_delay;
   logic        collar_enable;
 
-  // A start pulse clears the collars' flags, and so does every cycle of
-  // element 0, which reads nothing. A restart that comes while the last read
-  // of the test before it is still in a collar's read pipeline (read_last or
-  // check_last) would otherwise see that read set done one or two cycles
-  // after the clear; element 0 lasts far longer than the pipeline, so the
-  // flags start the restarted test clear.
-  assign clear = start | ~mode | (running & (element == 3'd0));
+  assign clear = start | ~mode;
 
   // The collar pipeline is two stages deep, so the collar gates stay open
   // for two cycles after the test ends to let it drain and clear.
@@ -240,9 +234,7 @@ module ambd_mbist (
     );
   end
 
-  // done stays low in the cycle of a start pulse, whose clear reaches the
-  // collars only at the next edge.
-  assign done = &collar_done & ~start;
+  assign done = &collar_done;
   assign fail = |collar_fail;
 
   // -------------------------------------------------------------------------

@@ -4,21 +4,26 @@
 
 CHECK_DIR     ?= build/checks
 CHECK_SCRATCH ?= $(BUILD)/checks-work
-FLOW_OUT      ?= build
+LAYOUT_DIR    ?= build/final
 PYTHON_EXE    ?= /opt/eda/bin/python3
 
-TM2_GDS   = $(FLOW_OUT)/final/ambd.gds
+TM2_GDS   = $(LAYOUT_DIR)/ambd.gds
 
 # made when missing, never remade here
 GDS_IF_MISSING = $(if $(wildcard $(TM2_GDS)),,$(TM2_GDS))
 TM2_CHECK = $(PYTHON_EXE) scripts/check_tm2.py
 
-OWN_CHECKS = check-scan check-scan-fault check-xprop check-xprop-fault check-tm2 check-tm2-fault \
-             reset-tree reset-tree-fault power-idle power-idle-fault sram-branch sram-branch-fault \
-             mutant-skid mutant-skid-fault mutant-gates mutant-gates-fault gds-layers \
-             release-digests release-digests-fault
+# Checks of one layout, release 2.0's unless the caller names another
+LAYOUT_CHECKS = check-scan check-scan-fault check-xprop check-xprop-fault check-tm2 check-tm2-fault \
+                reset-tree reset-tree-fault power-idle power-idle-fault sram-branch sram-branch-fault \
+                mutant-skid mutant-skid-fault mutant-gates mutant-gates-fault
 
-.PHONY: check-tm2 check-tm2-fault reset-tree reset-tree-fault sram-branch sram-branch-fault own-checks \
+# Checks that compare the two released layouts
+RELEASE_CHECKS = gds-layers gds-layers-fault release-digests release-digests-fault
+
+OWN_CHECKS ?= $(LAYOUT_CHECKS)
+
+.PHONY: check-tm2 check-tm2-fault reset-tree reset-tree-fault sram-branch sram-branch-fault own-checks-set \
         mutants-left mutant-skid mutant-skid-fault mutant-gates mutant-gates-fault gds-layers gds-layers-fault \
         release-digests release-digests-fault
 
@@ -49,8 +54,8 @@ check-tm2-fault: $(GDS_IF_MISSING)
 # Reset trees
 # ---------------------------------------------------------------------------
 
-RESET_DEF    ?= $(FLOW_OUT)/final/ambd.def
-RESET_SPEF   ?= $(FLOW_OUT)/timing/ambd
+RESET_DEF    ?= $(LAYOUT_DIR)/ambd.def
+RESET_SPEF   ?= $(TIMING_DIR)/ambd
 RESET_LEVELS  = 7
 RESET_INPUTS  = $(if $(wildcard $(RESET_DEF)),,$(RESET_DEF)) \
                 $(foreach c,slow fast,$(if $(wildcard $(RESET_SPEF)_$(c).spef),,$(RESET_SPEF)_$(c).spef))
@@ -94,7 +99,7 @@ reset-tree-fault: $(RESET_INPUTS)
 # SRAM capture gates on their SRAM's branch
 # ---------------------------------------------------------------------------
 
-BRANCH_DEF    ?= $(FLOW_OUT)/final/ambd.def
+BRANCH_DEF    ?= $(LAYOUT_DIR)/ambd.def
 BRANCH_LEVELS  = 3
 BRANCH_GATES   = 24
 
@@ -134,11 +139,12 @@ sram-branch-fault: $(if $(wildcard $(BRANCH_DEF)),,$(BRANCH_DEF))
 # ---------------------------------------------------------------------------
 
 MUTANT_DIR    = $(CHECK_DIR)/mutants
-SKID_SOURCES  = rtl/ambd_derate_pkg.sv rtl/ambd_ingest.sv rtl/ambd_clock_gate.sv \
+SKID_SOURCES  = $(CHECK_RTL)/ambd_derate_pkg.sv $(CHECK_RTL)/ambd_ingest.sv $(CHECK_RTL)/ambd_clock_gate.sv \
                 tests/mutants/clock_gate_model.sv tests/mutants/skid_check.sv \
                 tests/mutants/skid_prop.v tests/mutants/skid.sby
 GATE_PATCHES  = tests/mutants/gate_step_test_enable.patch tests/mutants/collar_drain_bit.patch
-MUTANT_RUNS   = $(PYTHON) scripts/mutant_runs.py --simulator "$(MUTANT_SIMULATOR)" \
+MUTANT_RUNS   = $(PYTHON) scripts/mutant_runs.py --design $(CHECK_DESIGN) --rtl $(CHECK_RTL) \
+                --simulator "$(MUTANT_SIMULATOR)" \
                 --assertion '$(MUTANT_ASSERTION)'
 
 # The sources are copied into a folder of their own, where the fault target
@@ -194,7 +200,7 @@ mutant-gates-fault:
 # All own checks
 # ---------------------------------------------------------------------------
 
-own-checks:
+own-checks-set:
 	@passed=0; failed=0; \
 	for target in $(OWN_CHECKS); do \
 	  echo "=== $$target"; \
@@ -216,19 +222,21 @@ GDS_LAYERS = $(PYTHON_EXE) scripts/gds_layers.py --map $(FLOW_HOME)/platforms/ih
 
 # Revision 2.1 against release 2.0's GDS, flattened layer by layer
 # made when missing, never remade here
-LAYER_GDS_IF_MISSING = $(foreach gds,$(FLOW_OUT)/final/ambd.gds $(BASE_OUT)/final/ambd.gds,$(if $(wildcard $(gds)),,$(gds)))
+LAYER_BEFORE = $(LAYOUT_2_0)/ambd.gds
+LAYER_AFTER  = $(LAYOUT_2_1)/ambd.gds
+LAYER_GDS_IF_MISSING = $(foreach gds,$(LAYER_BEFORE) $(LAYER_AFTER),$(if $(wildcard $(gds)),,$(gds)))
 
 gds-layers: $(LAYER_GDS_IF_MISSING)
 	@mkdir -p $(CHECK_DIR)/gds_layers
-	$(GDS_LAYERS) --before $(BASE_OUT)/final/ambd.gds --after $(FLOW_OUT)/final/ambd.gds \
+	$(GDS_LAYERS) --before $(LAYER_BEFORE) --after $(LAYER_AFTER) \
 	  --out $(CHECK_DIR)/gds_layers/report.txt
 
 # A copy of the base with one Activ box added must fail
 gds-layers-fault: $(LAYER_GDS_IF_MISSING)
 	@mkdir -p $(CHECK_DIR)/gds_layers $(CHECK_SCRATCH)
-	$(GDS_LAYERS) --after $(BASE_OUT)/final/ambd.gds --before $(BASE_OUT)/final/ambd.gds \
+	$(GDS_LAYERS) --after $(LAYER_BEFORE) --before $(LAYER_BEFORE) \
 	  --fault-copy $(CHECK_SCRATCH)/gds_layers_fault.gds
-	@if $(GDS_LAYERS) --before $(BASE_OUT)/final/ambd.gds --after $(CHECK_SCRATCH)/gds_layers_fault.gds \
+	@if $(GDS_LAYERS) --before $(LAYER_BEFORE) --after $(CHECK_SCRATCH)/gds_layers_fault.gds \
 	    --out $(CHECK_DIR)/gds_layers/fault.txt > $(CHECK_DIR)/gds_layers/fault.log 2>&1; then \
 	  echo "gds-layers-fault: the Activ box passed the check"; exit 1; \
 	elif ! grep -q 'NOT ALLOWED' $(CHECK_DIR)/gds_layers/fault.log; then \

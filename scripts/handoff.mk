@@ -11,13 +11,13 @@ HANDOFF_EXE     ?= $(OPENROAD)
 OPENROAD        ?= openroad
 STA             ?= sta
 PYTHON          ?= python3
-FLOW_OUT        ?= build
+LAYOUT_DIR      ?= build/final
 ARRIVAL_TCL     ?= /opt/signoff/sdc.tcl
 DIE_SIZE        ?= 2142.24 1364.58
 
 # The views must belong to the layout that the sign-off run read, so the
 # layout is taken as it stands and never remade from here
-HANDOFF_LAYOUT = $(abspath $(FLOW_OUT)/final)
+HANDOFF_LAYOUT = $(abspath $(LAYOUT_DIR))
 
 HANDOFF_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -84,7 +84,7 @@ $(shell mkdir -p $(HANDOFF_SCRATCH) && echo $(abspath $(SIGNOFF_RUN)) | cmp -s -
 $(HANDOFF_RUN_MATCHED): $(HANDOFF_RUN_NAME) $(SIGNOFF_RUN)/report.json $(HANDOFF_LAYOUT)/ambd.def \
                         $(HANDOFF_LAYOUT)/ambd.gds $(HANDOFF_MODES:%=constraints/ambd_%.sdc)
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/handoff.py match --run $(SIGNOFF_RUN)
+	$(PYTHON) scripts/handoff.py match --run $(SIGNOFF_RUN) --layout $(LAYOUT_DIR)
 	@touch $@
 
 # ---------------------------------------------------------------------------

@@ -33,9 +33,9 @@ def digest(path):
 
 def match(args):
     inputs = read_report(args.run)["inputs"]
-    names = [name for name in inputs if name.startswith(("build/final/", "constraints/"))]
-    if not names:
-        sys.exit(f"handoff.py: {args.run} names no layout or constraints")
+    names = [name for name in inputs if name.startswith((args.layout.rstrip("/") + "/", "constraints/"))]
+    if not any(name.startswith(args.layout.rstrip("/") + "/") for name in names):
+        sys.exit(f"handoff.py: {args.run} names no layout in {args.layout}")
     changed = [name for name in names if not Path(name).is_file() or digest(name) != inputs[name]]
     for name in changed:
         print(f"handoff.py: {name} has changed since the run in {args.run}")
@@ -241,6 +241,7 @@ def main():
 
     command = commands.add_parser("match", help="fail where the layout or constraints differ from the run's")
     command.add_argument("--run", required=True)
+    command.add_argument("--layout", default="build/final", help="folder of the run's layout")
     command.set_defaults(handler=match)
 
     command = commands.add_parser("figure", help="print one figure of the run")

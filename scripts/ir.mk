@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 SIGNOFF_RUN ?= build/signoff/ambd
-FLOW_OUT    ?= build
+LAYOUT_DIR  ?= build/final
 PYTHON      ?= python3
 DIE_SIZE    ?= 2142.24 1364.58
 IR_DIR      ?= build/ir
@@ -22,7 +22,7 @@ IR_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 IR_LEFS     = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
               $(foreach sram,$(IR_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
 
-IR_TILES = $(PYTHON) scripts/ir_tiles.py --def $(FLOW_OUT)/final/ambd.def \
+IR_TILES = $(PYTHON) scripts/ir_tiles.py --def $(LAYOUT_DIR)/ambd.def \
            --tech-lef $(IR_TECH_LEF) $(addprefix --lef ,$(IR_LEFS))
 
 .PHONY: ir-tiles ir-tiles-fault

@@ -246,16 +246,3 @@ max    = 610805
 [[goal]]
 figure = "clock_skew_ns"
 max    = 0.15
-
-# ---------------------------------------------------------------------------
-# Revision 2.1, metal-only ECO
-# ---------------------------------------------------------------------------
-
-# Release 2.0's routed layout is the base. The ECO rewires spare cells and
-# routes the changed nets on Metal1 to Metal5, so every cell, the clock tree,
-# the pins and the top metals stay as they were.
-[frozen]
-start  = "build/base/final/ambd.def"
-keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "revision 2.1 is a metal-only ECO on release 2.0's base layers"
