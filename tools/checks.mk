@@ -4,10 +4,10 @@
 
 CHECK_DIR     ?= build/checks
 CHECK_SCRATCH ?= $(BUILD)/checks-work
-FLOW_OUT      ?= build
+LAYOUT_DIR    ?= build/final
 
-CHECK_NETLIST = $(FLOW_OUT)/final/ambd.v
-CHECK_LAYOUT  = $(FLOW_OUT)/final/ambd.def
+CHECK_NETLIST = $(LAYOUT_DIR)/ambd.v
+CHECK_LAYOUT  = $(LAYOUT_DIR)/ambd.def
 
 # The layout is made when it is missing but never remade here, so that the
 # checks see the layout as it stands and a stale stamp starts no layout run.
@@ -26,8 +26,8 @@ TRACE_CHAINS = python3 scripts/scan_chains.py --def $(CHECK_LAYOUT) --plusargs $
                --order $(CHECK_DIR)/scan/chains.txt 2>&1 | tee $(CHECK_DIR)/scan/chains.log; \
                test $${PIPESTATUS[0]} -eq 0
 
-RTL_PACKAGE = rtl/ambd_derate_pkg.sv
-RTL_FILES   = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+RTL_PACKAGE = $(CHECK_RTL)/ambd_derate_pkg.sv
+RTL_FILES   = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard $(CHECK_RTL)/*.sv)))
 
 # The SRAM models and the UDPs carry no timescale of their own
 POPPY_SIM = poppy sim -nospecify --timescale 1ns/1ps +define+FUNCTIONAL \

@@ -13,13 +13,8 @@ foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist R
   lappend libraries $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
-# The RTL folder is rtl, or EQCHECK_RTL (the base build's copy)
-set rtl rtl
-if {[info exists ::env(EQCHECK_RTL)]} {
-  set rtl $::env(EQCHECK_RTL)
-}
-set package $rtl/ambd_derate_pkg.sv
-set sources [list $package {*}[lsearch -all -inline -not -exact [lsort [glob $rtl/*.sv]] $package]]
+set package rtl/ambd_derate_pkg.sv
+set sources [list $package {*}[lsearch -all -inline -not -exact [lsort [glob rtl/*.sv]] $package]]
 
 # ---------------------------------------------------------------------------
 # Inputs

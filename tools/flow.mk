@@ -3,10 +3,9 @@
 # ---------------------------------------------------------------------------
 
 FLOW_WORK    ?= build/flow
-FLOW_NETLIST ?= build/base/synth/ambd.v
+FLOW_NETLIST ?= build/synth/ambd.v
 FLOW_SDC     ?= build/synth/ambd.sdc
 FLOW_OUT     ?= build
-BASE_OUT     ?= build/base
 FLOW_CONFIG  ?= flow/config.mk
 
 LAYPNR   ?= /usr/local/bin/laypnr
@@ -23,7 +22,6 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/ambd/base
 FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/ambd/base
 ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/ambd/eco
 ECO_LOGS     = $(FLOW_WORK)/logs/ihp-sg13g2/ambd/eco
-METAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ambd/metal
 TIMING_DIR   = $(FLOW_OUT)/timing
 ECO_THREADS ?= 8
 
@@ -50,17 +48,14 @@ FLOORPLAN_SCRIPTS = $(FLOW_CONFIG) flow/floorplan.py flow/tracks.tcl flow/fastro
 PLACE_SCRIPTS     = flow/scan_stitch.tcl flow/reset_tree.tcl flow/spares.tcl flow/rc_corners.tcl flow/unit_straps.tcl
 CTS_SCRIPTS       = flow/post_cts.tcl flow/gate_balance.tcl flow/clock_spread.tcl flow/rc_corners.tcl
 
-.PHONY: floorplan place cts route eco base metal-eco final final-timing check-floorplan check-floorplan-fault
+.PHONY: floorplan place cts route eco final final-timing check-floorplan check-floorplan-fault
 
 floorplan: $(FLOW_OUT)/floorplan/ambd.def $(FLOW_OUT)/floorplan/ambd.png
 place:     $(FLOW_OUT)/place/ambd.def $(FLOW_OUT)/place/ambd.v $(FLOW_OUT)/place/ambd.png
 cts:       $(FLOW_RESULTS)/4_cts.odb
 route:     $(FLOW_RESULTS)/5_route.odb
 eco:       $(ECO_RESULTS)/6_final.gds
-base:      $(BASE_OUT)/final/ambd.def $(BASE_OUT)/final/ambd.gds $(BASE_OUT)/final/ambd.v
-metal-eco: $(METAL_RESULTS)/6_final.gds
-final:     base $(SYNTH_DIR)/ambd.v \
-           $(FLOW_OUT)/final/ambd.def $(FLOW_OUT)/final/ambd.gds $(FLOW_OUT)/final/ambd.v $(FLOW_OUT)/final/ambd.png
+final:     $(FLOW_OUT)/final/ambd.def $(FLOW_OUT)/final/ambd.gds $(FLOW_OUT)/final/ambd.v $(FLOW_OUT)/final/ambd.png
 final-timing: $(TIMING_DIR)/summary.txt
 
 # ---------------------------------------------------------------------------
@@ -151,51 +146,18 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_WORK)/repaired.odb flow/eco_route.tcl flow/fas
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 
-# Release 2.0's layout, the base of revision 2.1. The layout databases open
-# in laypnr only, so checks and pictures read DEF.
-$(BASE_OUT)/final/ambd.def: $(ECO_RESULTS)/6_final.gds
+# The layout databases open in laypnr only, so checks and pictures read DEF
+$(FLOW_OUT)/final/ambd.def: $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $(ECO_RESULTS)/6_final.def $@
 
-$(BASE_OUT)/final/ambd.gds: $(ECO_RESULTS)/6_final.gds
+$(FLOW_OUT)/final/ambd.gds: $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(BASE_OUT)/final/ambd.v: $(ECO_RESULTS)/6_final.gds
+$(FLOW_OUT)/final/ambd.v: $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $(ECO_RESULTS)/6_final.v $@
-
-# ---------------------------------------------------------------------------
-# Revision 2.1, metal-only ECO on the base
-# ---------------------------------------------------------------------------
-
-# The ECO rewires spare cells in the routed base database and routes the
-# changed nets. The base's fill stays, so the stock final report and GDS
-# merge run on the result as a flow variant of their own.
-METAL_WORK = $(FLOW_WORK)/metal
-
-$(METAL_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.gds flow/metal_eco.tcl flow/fastroute.tcl
-	@mkdir -p $(@D) $(METAL_WORK)
-	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
-	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_final.sdc
-	$(ECO_ENV) ECO_DIR=$(abspath $(METAL_WORK)) ODB_IN=$(ECO_RESULTS)/6_final.odb ODB_OUT=$@ \
-	  $(LAYPNR) -threads $(ECO_THREADS) -exit flow/metal_eco.tcl > $(METAL_WORK)/metal_eco.log 2>&1 \
-	  || { tail -20 $(METAL_WORK)/metal_eco.log; exit 1; }
-
-$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=metal do-6_report do-gds
-
-$(FLOW_OUT)/final/ambd.def: $(METAL_RESULTS)/6_final.gds
-	@mkdir -p $(@D)
-	cp $(METAL_RESULTS)/6_final.def $@
-
-$(FLOW_OUT)/final/ambd.gds: $(METAL_RESULTS)/6_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(FLOW_OUT)/final/ambd.v: $(METAL_RESULTS)/6_final.gds
-	@mkdir -p $(@D)
-	cp $(METAL_RESULTS)/6_final.v $@
 
 # ---------------------------------------------------------------------------
 # Routed timing as sign-off reads it
@@ -232,11 +194,8 @@ $(TIMING_DIR)/summary.txt: $(TIMING_RUNS)
 	cat $^ > $@
 	cat $@
 
-# The revision's picture marks the ECO's nets and spare cells
-$(FLOW_OUT)/final/ambd.png: ECO_PICTURE = ECO_OBJECTS=$(abspath $(METAL_WORK))/metal_eco_objects.txt
-
 %/ambd.png: %/ambd.def flow/pictures.tcl
-	QT_QPA_PLATFORM=offscreen $(ECO_PICTURE) DEF_FILE=$< TECH_LEF=$(word 1,$(FLOW_LEFS)) SC_LEF=$(word 2,$(FLOW_LEFS)) \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< TECH_LEF=$(word 1,$(FLOW_LEFS)) SC_LEF=$(word 2,$(FLOW_LEFS)) \
 	  ADDITIONAL_LEFS="$(wordlist 3,$(words $(FLOW_LEFS)),$(FLOW_LEFS))" \
 	  $(OPENROAD) -gui -no_init flow/pictures.tcl > $*/picture.log 2>&1
 

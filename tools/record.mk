@@ -8,7 +8,7 @@ RECORD_SCRATCH ?= $(BUILD)/record-work/timing
 RECORD_THREADS ?= 4
 SIGNOFF_RUN    ?= build/signoff/ambd
 PYTHON         ?= python3
-FLOW_OUT       ?= build
+LAYOUT_DIR     ?= build/final
 
 RECORD_MODES   = func shift mbist
 RECORD_CORNERS = slow fast
@@ -20,7 +20,7 @@ RECORD_FILES    = $(RECORD_DIR)/record.rst $(RECORD_DIR)/record.csv
 
 # The layout is taken as the sign-off run read it. Its absolute path is no
 # target of the flow, so make never remakes the layout from here.
-RECORD_LAYOUT = $(abspath $(FLOW_OUT)/final)
+RECORD_LAYOUT = $(abspath $(LAYOUT_DIR))
 
 .PHONY: timing-record
 
@@ -41,7 +41,7 @@ $(shell mkdir -p $(RECORD_SCRATCH) && echo $(abspath $(SIGNOFF_RUN)) | cmp -s - 
 $(RECORD_RUN_MATCHED): $(RECORD_RUN_NAME) $(SIGNOFF_RUN)/report.json $(RECORD_LAYOUT)/ambd.def \
                        $(RECORD_MODES:%=constraints/ambd_%.sdc)
 	@rm -f $(RECORD_FILES)
-	$(PYTHON) scripts/handoff.py match --run $(SIGNOFF_RUN)
+	$(PYTHON) scripts/handoff.py match --run $(SIGNOFF_RUN) --layout $(LAYOUT_DIR)
 	@touch $@
 
 # ---------------------------------------------------------------------------

@@ -4,11 +4,7 @@
 # Run from the project root: gatesyn tools/synth.tcl [sources]
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-# The output folder is build/synth, or SYNTH_OUT (the base build's)
 set out build/synth
-if {[info exists ::env(SYNTH_OUT)]} {
-  set out $::env(SYNTH_OUT)
-}
 file mkdir $out
 
 set_thread_count 4
