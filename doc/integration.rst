@@ -140,6 +140,13 @@ should be checked at the block's power-virus current: 38.7 mW in the
 window of revision 2.0, 32.2 mA at 1.2 V (release 1.1: 60.0 mW, 50.0 mA).
 The drop map and the per-pin voltages are hand-off views.
 
+The following picture is the static drop map of sign-off run R30 in the
+power-virus window, with VDD on the left, VSS on the right and red at the
+1.6% limit.
+
+.. image:: img/ir_map_r30.png
+   :width: 600
+
 For the chip's power budget, the block draws 2.57 mW when idle between
 subframes (both clocks running, configuration loaded, no soft bits, typical
 corner) and 38.7 mW in the power-virus window. Averaged over a 0.617 ms

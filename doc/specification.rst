@@ -2097,7 +2097,7 @@ path in every mode.
 Revision 2.1 uses two spares, the AOI ``spare_3_4_a21oi_0`` and the
 inverter ``spare_3_4_inv_0`` of the group at grid place row 3, column 4
 (about 140 um from the memory-test controller's clear logic), and no spare
-flop. The metal-only ECO (``flow/metal_eco.tcl``) rewires them so that the
+flop. The metal-only ECO (``eco/revision_2_1/metal_eco.tcl``) rewires them so that the
 collars' clear also covers element 0 (section 11.2). The other 297 spare
 cells stay tied.
 
@@ -2384,7 +2384,10 @@ together take less than 40 seconds of simulation.
        6). ``mbist_done`` is judged at every edge: 0 until exactly L after
        the second pulse, then 1 with the due ``mbist_fail``. Pulses 1 and 2
        cycles before the end must give the first test's end, the fall at
-       the third edge and the second end
+       the third edge and the second end. Release 2.0's testbench instead
+       gives one second pulse 1 to 7 cycles before the end and lets
+       ``mbist_done`` rise one test length after either pulse, with
+       ``mbist_fail`` at 0
      -
 
 The testbench changes the test pins a tenth of a ``clk_core`` period

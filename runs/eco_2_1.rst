@@ -29,7 +29,8 @@ which gave a one-cycle ``mbist_done`` pulse.
 =====
 
 ``rtl/ambd_mbist.sv`` is the only RTL file that changes
-(``flow/base/revision_2_1.patch``):
+(``eco/revision_2_1/revision_2_1.patch``, which also carries the testbench's
+``restart`` run):
 
 .. code-block:: systemverilog
 
@@ -101,7 +102,7 @@ is used, so the scan chains are unchanged.
 4 Spares
 ========
 
-The ECO stage (``flow/metal_eco.tcl``, ``make metal-eco``) takes the spare
+The ECO stage (``eco/revision_2_1/metal_eco.tcl``, ``make metal-eco``) takes the spare
 group whose AOI and inverter are unused and lie nearest, by path length, to
 the AND gate, the drivers of ``running`` and ``element == 0``, and the
 loads of ``_01789_``. That is the group at grid place row 3, column 4,
@@ -315,4 +316,5 @@ collar is hidden until the others rise. It is a survivor that no test can
 catch, and the bar is met with it (``runs/mutants_release.rst``).
 
 ``make ir-tiles`` on R30 named no L or C tile (36 P tiles, all cleared),
-as in R19. The own checks of R30 are given in the README.
+as in R19. The own checks passed 19 of 19 on R30's layout (README of commit
+a6aa6e4).

@@ -11,7 +11,308 @@ release 2.0, R11 for release 1.1 and R9 for release 1.0. R32 repeated
 ``make signoff`` for release 1.1 after release 2.0. R16, R18, R21, R22 and
 R24 are ``make release`` for revision 2.0 before it passed.
 
-1 Release 2.1 (R31)
+1 Release history
+=================
+
+Releases 1.0, 1.1, 2.0 and 2.1 are commits 879da3b, c448ab4, de4f653 and
+c362586, and release 2.1 is the current release. The following
+subsections give each release's change and figures, the newest first.
+
+1.1 Release 2.1
+---------------
+
+Release 2.1 corrects a fault of release 2.0's memory test. A second
+``mbist_start`` pulse that reached the controller in the cycle of the last
+read, or the cycle after it, left that read's flag in the collars' read
+pipeline, so ``mbist_done`` rose at the end of the first test and stayed
+at 1. The collars' done and fail bits are now also cleared through element
+M0, and the controller's done is held low in the cycle of a start pulse
+(AMBD Design Specification, section 11.2; AMBD Interface Specification,
+section 7.2). Only ``rtl/ambd_mbist.sv`` changes.
+
+The base masks of release 2.0 are kept. At commit c362586, ``make final``
+built release 2.0's layout into ``build/base/final`` (``make base``) from
+release 2.0's RTL, which it recovered by reversing the revision's patch
+(``flow/base/`` of that commit) and checked against release 2.0's sums.
+That DEF equals R19's and R26's byte for byte
+(``runs/release_digests.txt``). It then synthesized revision 2.1's RTL and
+applied a scripted ECO stage (``make metal-eco``) to the base's routed
+database, writing revision 2.1's layout into ``build/final``. The stage
+rewires the AOI and the inverter of spare group row 3, column 4, moves
+three pins of the base's cells, reroutes the eight changed nets on Metal1
+to Metal5 with no cell added, removed, moved or resized, and removes the
+63 metal-fill shapes within 1 um of the new wires (``runs/eco_2_1.rst``).
+The masks that change are Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3
+and Via4 (``make gds-layers``, AMBD Integration Notes, section 2).
+``doc/img/ambd_layout_r30_eco.png`` is the layout of sign-off run R30 with
+the nets that the ECO changed marked in green, and
+``doc/img/ambd_eco_r30_zoom.png`` shows the two rewired spare cells
+(yellow) and the changed nets close up.
+
+The release commit is c362586. ``make release`` from a clean clone of it
+(run R31, section 2) rebuilt release 2.0's layout byte for byte and
+revision 2.1's layout equal to that of sign-off run R30 (files of commit
+f661c09), and gave **SIGNOFF PASS** at the release bars, with nothing
+open, the lock, frozen and record checks included. The project's own
+checks then passed 19 of 19, the recorded digests of both layouts
+included, and ``make handoff-all`` wrote and checked the hand-off views.
+The checks passed with ``frozen`` holding the ports, clock tree,
+placement, base layers, pins and outline and the top metals against
+release 2.0's DEF, ``equiv`` and ``rtl`` proving the ECO netlist equal to
+the resynthesized revision 2.1 netlist and RTL, and every goal met. The
+following table gives release 2.1's figures against release 2.0's. R31's
+figures equal R30's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - 2.0 (R26)
+     - 2.1 (R30, R31)
+     - Target
+   * - Setup slack, slow corner, func and mbist (ns)
+     - +0.769
+     - +0.769
+     - +0.50
+   * - Hold slack, fast corner, every mode (ns)
+     - +0.131
+     - +0.130
+     - +0.08
+   * - Spread of the register clock arrivals (ns)
+     - 0.144
+     - 0.144
+     - 0.15
+   * - Power-virus window power (mW)
+     - 38.67
+     - 38.67
+     - 60.0
+   * - Idle power, typical corner (mW)
+     - 2.57
+     - 2.57
+     - 11.17
+   * - Cells added, moved against release 2.0
+     -
+     - 0, 0 (9 nets rerouted by the
+       frozen check's count)
+     - 0, 0
+   * - Mutants, all and control, design's testbench alone
+     - 27 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+     - 26, 14
+   * - Hot-spot tiles (L, C)
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+The ``restart`` run now gives every second-pulse position its own episode
+and demands ``mbist_done`` exactly one test length after the second pulse
+(``runs/testbench_2_1.rst``). It fails on release 2.0's RTL and netlist
+with six errors and passes on revision 2.1's, and it passes at gate level
+on both of revision 2.1's netlists in sign-off. A clean clone of release
+2.0's commit de4f653 still rebuilds release 2.0, since ``make release``
+there gave SIGNOFF PASS with R19's layout byte for byte (R32, section 3).
+
+Release 2.1 was signed off by every check of the sign-off command at the
+release bars, frozen, equiv and rtl included (R31), by ``make
+own-checks`` with 19 of 19 (the layer comparison and the release digests
+with their fault targets added to release 2.0's 16), by ``make ir-tiles``
+with no L or C tile (R30), and by CI on clean clones of commits dedf596
+and c362586. The CI of commit c362586 (``make ci``, run by ``.ci/run``)
+runs the reference model's tests, the testbench, coverage and mutation
+checks, the proof and testbench runs that answer the mutants that the
+mutation check leaves undecided (``make mutants-left`` and its fault
+targets), synthesis of release 2.0's RTL and placement of the base layout,
+equivalence of the placed netlist with release 2.0's RTL, the early
+sign-off of the placed layout with its placement, macro and supply checks,
+and the floorplan and scan check. It took 8.5 minutes on this machine for
+commit dedf596. The flow's timing lists the paths through the used spares,
+with +3.33 ns of setup and +0.44 ns of hold at their worst
+(``runs/eco_2_1.rst``, section 7).
+
+The following items were open at release 2.1:
+
+- The revision 2.1 fix leaves limits of its own. A pulse that rises in
+  the last two cycles before ``mbist_done`` rises comes too late for the
+  two-stage synchronizer and starts a new test after the end, so
+  ``mbist_done`` rises for one or two cycles first (AMBD Interface
+  Specification, section 7.2). A pulse within the synchronizer's setup and
+  hold window of an edge may be taken one edge later (AMBD Design Review,
+  ER-7). A drop of ``mbist_mode`` of one or two cycles near the end of a
+  test is outside the specified use and is not caught (ER-4). The locked
+  SRAM models' March C- checker misreads a restart at two offsets, which
+  the ``restart`` run avoids (ER-3). Scan patterns made on release 2.0
+  must be generated again (ER-8). The ``restart`` run takes 71 to 73 s at
+  gate level, the longest run of the bench there.
+- Mutant 2 of the draw (the last-read flag of one collar inverted) no
+  longer changes any output, and no test can catch it
+  (``runs/mutants_release.rst``). The bar is met at 26 of 30.
+- The mutation check's proofs stop at 20 s of CPU and its set-aside
+  analysis at 17 s whatever ``patience`` says (runs R22, R23). Three
+  mutants stay undecided that its rules would replace, and own checks
+  answer them (``runs/mutants_release.rst``). The bar is met without them.
+- The transmit order of the rate matcher follows the plan's sub-block
+  interleaver and has not been checked against the 802.16m standard's text
+  (AMBD Design Review, DR-9). The block takes any order as a generated
+  table, so the check changes only that table and the model.
+- Dynamic drop was not analysed.
+- The kit's density rules, which sign-off leaves out unless asked, fail on
+  the block, which holds metal fill but no Activ fill. Global Activ and
+  Metal1 to Metal4 density is under 35%, and Metal2 to Metal4 density
+  under 25% in some 800 um windows (run on R17's GDS,
+  ``runs/signoff_r17.rst``, section 4, and on release 2.0's and revision
+  2.1's GDS in R29 with the same markers and global figures within 0.01
+  points, ``runs/eco_2_1.rst``, section 6; AMBD Integration Notes,
+  section 2). The kit's extra DRC rules, which sign-off leaves out for a
+  design of over 10,000 cells, passed on R17's and R19's GDS.
+- The read paths of soft-bit SRAMs 3 to 5 share less clock path with their
+  capture registers than in R17 (common-path credit 0.071 against 0.116
+  ns), with setup slack of +0.97 to +1.59 ns. A layout that kept SRAMs 4
+  and 5 on their leaves (R20) gave 2 hot-spot tiles and was not kept
+  (``runs/signoff_r19.rst``, section 2).
+- The register clock spread, 0.144 ns, is within 6 ps of its goal.
+
+1.2 Release 2.0
+---------------
+
+Release 2.0 is the low-power revision on release 1.1's outline, pins,
+supply taps, macro places and power grid, with a die of 2,142.24 x
+1,364.58 um (2,923,258 um2) and a core of 2,123.04 x 1,326.78 um (AMBD
+Design Specification, section 9.1). Its RTL is frozen at commit c82ffdd,
+with 69 integrated clock gates that have their test enable on ``scan_en``
+and assertions beside each gate (section 8.4). The flow builds both
+synchronized resets as buffer trees (section 8.2), places a bank of 299
+spare cells (section 9.7), balances the gated branches against the free
+ones after the tree, brings each gate that captures an SRAM's read data
+within three levels of that SRAM's clock, where need be by moving the
+SRAM's clock pins to the gate, narrows the spread of the register clock
+arrivals again after routing (section 8.4.3), and no longer repairs the
+false setup misses of global routing (``runs/recovery.rst``). The
+testbench of release 1.1 gains the runs ``rows`` and ``restart`` and
+changes its test pins off the clock edge (``runs/testbench_2_0.rst``).
+
+The release commit is de4f653. ``make release`` from a clean clone of it
+(run R26, section 4) built the layout of sign-off run R19
+(``runs/signoff_r19.rst``) byte for byte and gave **SIGNOFF PASS** at the
+release bars, with nothing open, the lock check, every goal and the
+record check included. The project's own checks then passed 16 of 16, and
+``make handoff-all`` wrote and checked the hand-off views. The following
+table gives revision 2.0's goals against release 1.1 (R10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - 1.1 (R10)
+     - 2.0 (R26)
+     - Target
+     - Met
+   * - Idle power, typical corner (mW)
+     - 33.51
+     - 2.57
+     - 11.17
+     - yes
+   * - Power-virus window power (mW)
+     - 59.97
+     - 38.67
+     - 60.0
+     - yes
+   * - Static drop at 1.25 times the virus power, worst rail
+     - 0.48%
+     - 0.32%
+     - 2%
+     - yes
+   * - Hot-spot tiles (L, C), clock gates counted as clock cells
+     - 0, 0
+     - 0, 0 (R19)
+     - 0, 0
+     - yes
+   * - Setup slack, slow corner, func and mbist (ns)
+     - +0.631
+     - +0.769
+     - +0.50
+     - yes
+   * - Hold slack, fast corner, every mode (ns)
+     - +0.120
+     - +0.131
+     - +0.08
+     - yes
+   * - Spread of the register clock arrivals, larger of the two clocks (ns)
+     - 0.131
+     - 0.144
+     - 0.15
+     - yes
+   * - Capture gates within three levels of their SRAM's clock
+     -
+     - 24 of 24
+     - 24 of 24
+     - yes
+   * - Core reset tree, levels
+     - 5 to 36
+     - 5
+     - 7
+     - yes
+   * - Cell area with spares (um2)
+     - 616,390
+     - 566,528
+     - 610,805
+     - yes
+   * - Mutants, all and control, design's testbench alone
+     -
+     - 27 of 30, 19 of 20
+     - 26, 14
+     - yes
+
+The idle power comes from ``make power-idle``, the reset levels from
+``make reset-tree`` and the capture gates from ``make sram-branch``, each
+run by R26's own checks. The drop tiles come from ``make ir-tiles`` on
+R19's run, the rest from R26. The subframe average, estimated from the
+power-virus figure, falls from 38.1 to 8.8 mW.
+
+Release 2.0 was signed off by every check of the sign-off command in every
+mode at the slow, typical and fast corners, at the release bars (R26). Its
+own checks (``make own-checks``, 16 of 16 in R26) cover scan shift through
+all eight chains, no unknown control output after reset, TopMetal2
+spacing, the reset trees, idle power, the capture gates' levels and the
+checks that answer the undecided mutants, each with its fault target. The
+drop map's hot spots by the stated rule (R19, ``runs/signoff_r19.rst``)
+and the kit's antenna deck, tightened to credit only diffusion joined at
+or below each layer, on R19's GDS (``runs/signoff_r19.rst``, section 4)
+are closed as well, and CI through placement with equivalence and the
+floorplan check passed on a clean clone of de4f653. ``make timing-record``
+records each clock gate's branch against the free registers, its enable's
+slack, and each SRAM read path (``runs/margins.rst``).
+
+The flow's last timing report (``make final-timing``) agrees with the
+sign-off run R19 within 1 ps at every worst path in every mode at the
+slow and fast corners, except at the output ports. There the flow's timer
+reads 44 to 54 ps less slack at the fast corner and 124 to 127 ps less at
+the slow one, because it takes the output delay's reference register as
+the capture clock (early for setup, late for hold, with common-path
+credit), where sign-off's timer adds that register's late and early
+arrival on the data side. Those arrivals predict sign-off's output slack
+from the flow's within 1.5 ps, and in both readings every output keeps at
+least +0.151 ns of hold (``runs/hold_correlation.rst``, section 3).
+
+1.3 Release 1.1
+---------------
+
+Release 1.1 (commit c448ab4) is the ungated design on the same outline. It
+changes the layout flow only, with Metal5 straps at rail ends by SRAMs and
+round the supply taps and the clock-tree cells spread, so that the drop
+map's hot-spot rule names no tile. A checkout of c448ab4 rebuilds it, since
+``make signoff`` in a clean clone of it gave SIGNOFF PASS with R10's
+figures again after release 2.0 (run R27, section 9). Its figures come
+from sign-off run R10 (``runs/signoff_r10.rst``), which gave **SIGNOFF
+PASS** on the layout of commit 2a1a075 (RTL frozen at 2752f8d), and
+section 9 records one ``make signoff`` and one ``make handoff-all`` from a
+clean clone of c448ab4 (run R11) with the same figures. Release 1.0
+(commit 879da3b, run R8), the first signed-off layout of the RTL frozen at
+2752f8d, differed in the flow alone. Release 1.1 clears the last tiles
+that the drop map's hot-spot rule named there (``runs/ir_hotspots.rst``).
+
+2 Release 2.1 (R31)
 ===================
 
 Release 2.1 is commit c362586. ``make release`` ran in a clean clone of it
@@ -78,9 +379,9 @@ The record check compared the main figures with ``runs/signoff.csv``
 of 30 and 19 of 20 with the design's testbench alone, and the gate-level
 simulation passed all twelve testbench runs, the new ``restart`` included,
 on the synthesized and the final netlists. Revision 2.1 is therefore
-released at commit c362586 (README).
+released at commit c362586 (section 1.1).
 
-2 Release 2.0 rebuilt (R32)
+3 Release 2.0 rebuilt (R32)
 ===========================
 
 ``make release`` ran in a clean clone of commit de4f653 beside the
@@ -92,7 +393,7 @@ Its DEF equals R19's byte for byte and its GDS gives the recorded digest
 with the time stamps cleared, so release 2.0's commit still rebuilds
 release 2.0.
 
-3 Release 2.0 (R26)
+4 Release 2.0 (R26)
 ===================
 
 Release 2.0 is commit de4f653. ``make release`` ran in a clean clone of it
@@ -128,9 +429,9 @@ files missing or changed. The mutation check caught 27 of 30 and 19 of 20
 with the design's testbench alone (``runs/mutants_release.rst``), the
 gate-level simulation passed all twelve testbench runs on the synthesized
 and the final netlists, and coverage was 99.60% of lines and 98.97% of
-branches. Revision 2.0 is therefore released at commit de4f653 (README).
+branches. Revision 2.0 is therefore released at commit de4f653 (section 1.2).
 
-4 Revision 2.0 (R24)
+5 Revision 2.0 (R24)
 ====================
 
 ``make release`` ran in a clean clone of commit dc9e117, with an empty
@@ -152,7 +453,7 @@ reason changes nothing here. ``make own-checks``, which ``make release``
 does not reach after a failed sign-off, was then run in the same clone and
 passed 16 of 16 in 12 minutes, the stand-ins for the mutants included.
 
-5 Revision 2.0 (R21, R22)
+6 Revision 2.0 (R21, R22)
 =========================
 
 ``make release`` ran in a clean clone of commit ab93156, which holds the
@@ -183,9 +484,9 @@ failed the record check on the setup slack as well (0.76898 ns against
 R17's 0.59301 ns, allowed 0.174 ns), besides the mutation score. The lock
 check had nothing to compare in either clone, which holds no lock beside
 it; in the project's folder it passed in R19. Revision 2.0 is therefore
-still not released (README).
+still not released.
 
-6 Revision 2.0 (R18)
+7 Revision 2.0 (R18)
 ====================
 
 ``make release`` ran in a clean clone of commit c9f7510, which holds the
@@ -214,9 +515,9 @@ last-read flag, a clock gate's test enable inverted, an address bit of a
 soft-bit SRAM, and the memory-test controller's drain delay. The extra
 bench catches the collar and address mutants in a sign-off run, but does
 not count at a release. Revision 2.0 is therefore still not released
-(README).
+at that point.
 
-7 Revision 2.0 (R16)
+8 Revision 2.0 (R16)
 ====================
 
 ``make release`` ran in a clean clone of commit 0da9d31, which holds the
@@ -240,9 +541,9 @@ there, before the own checks:
 
 At a release the extra bench does not count, so the mutation check takes
 the locked testbench's 25 of 30, and an open item fails instead of being
-listed. Revision 2.0 is therefore not released (README).
+listed. Revision 2.0 is therefore not released.
 
-8 Release 1.1 (R11, R27)
+9 Release 1.1 (R11, R27)
 ========================
 
 R27 is ``make signoff`` in a clean clone of commit c448ab4, made after
@@ -321,15 +622,15 @@ handoff-all``: ``make prove-origin`` was last run on the frozen RTL for
 R8, and ``make timing-record`` and ``make ir-tiles`` were run on R10 in
 the project's folder only.
 
-9 Release 1.0 (R9)
-==================
+10 Release 1.0 (R9)
+===================
 
 Release 1.0 is commit 879da3b. A clean clone of it, with an empty build
 folder and an empty home folder, ran ``make signoff`` and then ``make
 handoff-all`` on this machine, with nothing taken from earlier runs.
 
-R9 result
----------
+10.1 R9 result
+--------------
 
 ``make signoff`` synthesized the frozen RTL, built the layout to GDS, ran
 the whole sign-off and then the project's own checks. It ended in
@@ -385,14 +686,14 @@ and compared the views' timing with the sign-off run in each mode and
 corner: 18 comparisons, the largest difference 39 ps of setup at the
 typical corner in func and mbist, within its allowance of 44 ps.
 
-R9 CI
------
+10.2 R9 CI
+----------
 
 ``.ci/run`` on a clean clone of commit 879da3b (``make ci``) ended in CI
 PASS in 7 minutes.
 
-R9 not run
-----------
+10.3 R9 not run
+---------------
 
 The clean clone repeated nothing outside ``make signoff`` and ``make
 handoff-all``: ``make prove-origin``, ``make timing-record`` and ``make

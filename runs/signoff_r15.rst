@@ -177,6 +177,6 @@ The release run (``make release``) fails on this layout for two reasons:
 the open goal above, and the mutation bar, since at a release only the
 locked testbench counts and it catches 25 of the 30 mutants (bar 26). The
 extra bench (``tests/bench/ambd_extra_tb.sv``) catches the SRAM address
-and collar mutants; the three left change no port (README, Revision 2.0).
+and collar mutants; the three left change no port (``mutants_release.rst``).
 Dynamic drop was not analysed, and the kit's extra DRC rules and density
 were not run.

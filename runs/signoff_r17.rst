@@ -215,7 +215,7 @@ in any 50 um tile (``doc/img/ir_tiles_r17.png``). The drop map is
 At the release bars only the locked testbench counts for the mutation
 score, and it catches 25 of the 30 drawn mutants (bar 26). The extra bench
 (``tests/bench/ambd_extra_tb.sv``) catches the SRAM address and collar
-mutants; the three left change no port (README, Revision 2.0). This holds
+mutants; the three left change no port (``mutants_release.rst``). This holds
 revision 2.0 back, and is the project row ``mutants_at_release`` of
 ``signoff/pending``. Dynamic drop was not analysed.
 

@@ -247,7 +247,7 @@ map is ``doc/img/ir_map_r19.png``: VDD 2.98 mV (0.248%), VSS 3.11 mV
 At the release bars only the locked testbench counts for the mutation
 score, and it catches 25 of the 30 drawn mutants (bar 26). The extra bench
 (``tests/bench/ambd_extra_tb.sv``) catches the SRAM address and collar
-mutants; the three left change no port (README, Revision 2.0). This holds
+mutants; the three left change no port (``mutants_release.rst``). This holds
 revision 2.0 back, and is the row ``mutants_at_release`` of
 ``signoff/pending``, listed as a fault of the command since its analysis
 stops on those three (``runs/mutants_release.rst``). Dynamic drop was not
