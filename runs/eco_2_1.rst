@@ -318,3 +318,53 @@ catch, and the bar is met with it (``runs/mutants_release.rst``).
 ``make ir-tiles`` on R30 named no L or C tile (36 P tiles, all cleared),
 as in R19. The own checks passed 19 of 19 on R30's layout (README of commit
 a6aa6e4).
+
+8 Arrangement from R33
+======================
+
+From commit b7a72b2 the repository keeps release 2.0 as the frozen design
+and revision 2.1 as an ECO on it. ``rtl/`` and ``tb/`` equal release 2.0's
+(commit de4f653), and so do the constraints, the flow settings and every
+flow script that builds release 2.0's layout, and ``signoff/ambd.toml``,
+which signs off release 2.0's layout in ``build/final``. Two scripts that
+only report or draw keep their additions:
+
+- ``flow/final_timing.tcl`` lists the worst paths through used spare
+  cells, so that the routed timing shows the ECO's paths.
+- ``flow/pictures.tcl`` marks the nets and cells that an ECO names, so that
+  the revision's picture shows the changed nets.
+
+``eco/revision_2_1`` holds what belongs to the revision alone. The patch
+``revision_2_1.patch`` carries the two changes of ``rtl/ambd_mbist.sv``
+and the ``restart`` run of ``tb/ambd_tb.sv``, and make applies it to a
+copy of ``rtl/``, ``tb/`` and ``constraints/`` under
+``build/revision_2_1``, never to the project's own folders. The copy is
+synthesized by the unchanged synthesis script from the copy's root, and
+``metal_eco.tcl`` (before in ``flow/``) applies the ECO to release 2.0's
+routed database. ``design.json`` names the copy's RTL and testbench for
+the sign-off configuration ``signoff/ambd_2_1.toml``, which includes the
+same locked limits and carries the ``[frozen]`` table, release 2.0's goals
+and the revision's own goals: no cell added, removed, resized or moved,
+and at most 9 nets rerouted (R31's count).
+
+The ECO stage run again from the new rule wrote R30's DEF and GDS (GDS
+compared with its time stamps cleared, ``runs/release_digests.txt``), and
+the mutation check on the copy drew the same 30 and 20 mutants as R30,
+with the same survivors.
+
+R33 is the whole sign-off with ``--record`` of both configurations side by
+side on commit 119d397. Both passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS ambd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  frozen       11 of 11 items passed, 411 s
+   PASS  goals        25 of 25 items passed, 0 s
+   SIGNOFF PASS ambd_2_1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Release 2.0's figures equal R26's, so its rows of ``runs/signoff.csv``
+are those of commit de4f653 again, and revision 2.1's equal R30's under
+the name ``ambd_2_1``: setup +0.769 ns, hold +0.130 ns (release 2.0
++0.131 ns), power 38.67 mW, drop 3.11 mV, mutants 26 of 30 and 19 of 20
+(release 2.0 27 of 30), cells added, removed, resized and moved 0 and 9
+nets rerouted.

@@ -308,6 +308,16 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 566,528
      - ``release.rst``
+   * - R33
+     - releases 2.0 and 2.1 in the ECO arrangement, ``--record``, SIGNOFF
+       PASS for both
+     - +0.769
+     - 0
+     - +0.131, +0.130
+     - 
+     - 0
+     - 566,528
+     - ``eco_2_1.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -425,3 +435,9 @@ checks passed 19 of 19. It releases revision 2.1 (``release.rst``).
 R32 is ``make release`` from a clean clone of commit de4f653 while
 revision 2.1 was in work: SIGNOFF PASS with R19's layout byte for byte, so
 that commit still rebuilds release 2.0 (``release.rst``).
+R33 is the whole sign-off with ``--record`` of both configurations side
+by side on commit 119d397, in which ``rtl/`` and ``tb/`` are release 2.0's
+again and revision 2.1 is a patch and an ECO script in ``eco/revision_2_1``
+with its own configuration: SIGNOFF PASS for release 2.0 with R26's
+figures and for revision 2.1 with R30's, frozen included
+(``eco_2_1.rst``, section 8).
