@@ -120,7 +120,7 @@ release: final final-2-1
 REV_VARS = LAYOUT_DIR=$(LAYOUT_2_1) FINAL_DEF=$(LAYOUT_2_1)/ambd.def TIMING_DIR=$(REV_DIR)/timing \
            CHECK_RTL=$(REV_DIR)/rtl CHECK_DESIGN=$(REV_DESIGN) \
            CHECK_DIR=$(REV_DIR)/checks CHECK_SCRATCH=$(REV_DIR)/checks-work \
-           POWER_DIR=$(REV_DIR)/power_idle POWER_SCRATCH=$(REV_DIR)/power-work \
+           POWER_DIR=$(REV_DIR)/power_idle POWER_SCRATCH=$(REV_DIR)/power-work POWER_NAME=ambd_2_1 \
            SIGNOFF_RUN=$(BUILD)/signoff/ambd_2_1 IR_DIR=$(REV_DIR)/ir IR_SCRATCH=$(REV_DIR)/ir-work \
            RECORD_DIR=$(REV_DIR)/records/timing RECORD_SCRATCH=$(REV_DIR)/record-work/timing \
            HANDOFF_DIR=$(BUILD)/handoff HANDOFF_SCRATCH=$(REV_DIR)/handoff-work \

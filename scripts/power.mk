@@ -6,6 +6,7 @@ POWER_DIR     ?= build/power_idle
 POWER_SCRATCH ?= $(BUILD)/power-work
 IDLE_VCD      ?= $(POWER_DIR)/idle.vcd
 IDLE_LOG      ?= $(POWER_DIR)/sim.log
+POWER_NAME    ?= ambd
 PYTHON        ?= python3
 
 POWER_SPEF   = $(TIMING_DIR)/ambd.spef
@@ -41,7 +42,7 @@ power-idle-report: power-spef
 	  MODE_SDC=$(POWER_SDC) VCD_SCOPE=$(POWER_SCOPE) VCD_FILE=$(IDLE_VCD) POWER_OUT=$(POWER_DIR) \
 	  $(OPENROAD) -threads 4 -exit -no_init scripts/power_idle.tcl > $(POWER_DIR)/power.log 2>&1 \
 	  || { tail -20 $(POWER_DIR)/power.log; exit 1; }
-	$(POWER_SCRIPT) summary --dir $(POWER_DIR) --def $(FINAL_DEF) --vcd $(IDLE_VCD) \
+	$(POWER_SCRIPT) summary --dir $(POWER_DIR) --def $(FINAL_DEF) --vcd $(IDLE_VCD) --name $(POWER_NAME) \
 	  --max-mw $(IDLE_TARGET_MW) --out $(POWER_DIR)/summary.txt
 
 # ---------------------------------------------------------------------------

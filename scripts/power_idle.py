@@ -315,7 +315,7 @@ def read_instances(path):
     return powers
 
 
-def read_busy(figures, report):
+def read_busy(figures, report, name):
     if report:
         with open_text(report) as handle:
             try:
@@ -325,9 +325,9 @@ def read_busy(figures, report):
         return number(str(value), report), report
     with open_text(figures) as handle:
         for row in csv.DictReader(handle):
-            if row.get("figure") == "power_mw":
+            if row.get("name") == name and row.get("figure") == "power_mw":
                 return number(row["value"], figures), figures
-    fail(f"{figures}: no power_mw row")
+    fail(f"{figures}: no power_mw row of {name}")
 
 
 # ---------------------------------------------------------------------------
@@ -404,7 +404,7 @@ def summary(args):
     pins, listed = read_origins(folder / "origins.txt")
     groups = read_groups(folder / "power.rpt")
     powers = read_instances(folder / "instances.rpt")
-    busy, busy_source = read_busy(args.figures, args.report)
+    busy, busy_source = read_busy(args.figures, args.report, args.name)
 
     total = groups["Total"][3]
     listed_total = sum(power[3] for power in powers.values())
@@ -497,6 +497,7 @@ def main():
     step.add_argument("--def", dest="def_path", required=True)
     step.add_argument("--vcd", required=True)
     step.add_argument("--figures", default="runs/signoff.csv", help="figure file holding power_mw")
+    step.add_argument("--name", default="ambd", help="configuration whose power_mw row is read")
     step.add_argument("--report", help="sign-off report.json to take power_mw from instead")
     step.add_argument("--min-share", type=float, default=0.95)
     step.add_argument("--max-mw", type=float, help="idle power target in mW")
