@@ -21,8 +21,6 @@ LAYOUT_DIR   ?= $(LAYOUT_2_0)
 CHECK_RTL    ?= rtl
 CHECK_DESIGN ?= design.json
 
-# Proof that revision 2.1's surviving collar mutant changes no output
-READ_LAST_CHECKS = mutant-read-last mutant-read-last-fault
 
 .PHONY: all tables cases test-model bench bench-2-1 mutants mutants-2-1 early place-checks ci \
         signoff release own-checks own-checks-2-0 own-checks-2-1 own-checks-release \
@@ -69,7 +67,7 @@ include tools/flow.mk
 include tools/revision_2_1.mk
 include tools/checks.mk
 include scripts/checks.mk
--include scripts/read_last.mk
+include scripts/read_last.mk
 include scripts/handoff.mk
 include tools/handoff.mk
 include tools/record.mk

@@ -23,7 +23,8 @@ step "mutants of revision 2.1's draw"
 make mutants-2-1
 
 step "stand-ins for the mutants that revision 2.1's draw leaves"
-make mutant-skid mutant-skid-fault mutant-gates mutant-gates-fault mutant-read-last mutant-read-last-fault \
+make mutant-skid mutant-skid-fault mutant-gates mutant-gates-fault \
+  mutant-read-last mutant-read-last-fault mutant-read-last-others mutant-read-last-trace \
   CHECK_RTL=build/revision_2_1/rtl CHECK_DESIGN=eco/revision_2_1/design.json \
   CHECK_DIR=build/revision_2_1/checks CHECK_SCRATCH=build/revision_2_1/checks-work
 
