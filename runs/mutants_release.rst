@@ -10,9 +10,9 @@ it catches 27 of 30, and 19 of the 20 drawn in control logic against 14
 (run R25). On revision 2.1's RTL, with the rewritten ``restart`` run
 (``runs/testbench_2_1.rst``), it catches 26 of 30 and 19 of 20 (run R30):
 the survivors are R25's and mutant 2, which only release 2.0's restart
-fault made visible (section 1). This record gives the survivors, what the
-sign-off command does with them, and the project's own checks that answer
-the three that its analysis leaves undecided.
+fault made visible (section 1). R33 drew the same mutants on the patched
+copy of revision 2.1. This record gives the survivors, what the sign-off
+command does with them, and the project's own checks that answer them.
 
 1 Survivors
 ===========
@@ -43,13 +43,12 @@ runs ``restart`` and ``rows``; mutant 20 still is in R30.
        test pin stops undecided.
    * - 2 (R30)
      - ``read_last`` of the collar of soft-bit SRAM 4 inverted
-     - Changes no output in revision 2.1. The inverted flag sets that
-       collar's done bit early in every test, but ``mbist_done`` is the
-       AND of all twelve done bits, which the same last flag sets at the
-       same edge, so the early bit stays hidden. In release 2.0 the
-       restart fault's stale flags set the other collars' bits one cycle
-       before this one, and R25's ``restart`` run saw ``mbist_done`` one
-       cycle late. Read from the RTL and not proved; no test can catch it.
+     - Changes no output in the specified use of revision 2.1, proved
+       (section 5). The inverted flag sets that collar's done bit early,
+       and ``mbist_done``, the AND of all twelve done bits, hides it. A
+       drop of ``mbist_mode`` during the last read, outside the specified
+       use, shows it. In release 2.0 the restart fault's stale flags made
+       it visible, and R25's ``restart`` run caught it.
    * - 30
      - ``u_mbist.active_delay[1]`` inverted
      - Holds the collar gates open when idle and shuts them a cycle early
@@ -139,7 +138,75 @@ the project's simulator gave the collars' drain register the new value,
 failing ``collar_gate_open`` on the unpatched RTL. The testbench now
 changes the pin a tenth of a period after the edge.
 
-5 Not done
+5 Collar read_last proof
+========================
+
+Mutant 2 writes ``check_last <= ~read_last`` in the collar of soft-bit
+SRAM 4 alone (``tests/mutants/read_last/read_last_inverted.patch``, the
+form that the mutation check's netlist gives it). The record of R30
+argued that no output can see it. That argument was incomplete, and the
+proofs below settle the question with SymbiYosys on a miter of two copies
+of the memory-test controller with its twelve collars, one with the
+mutant, sharing every input. The clock gates are modelled as latch gates,
+and the reset is low in the first step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 20 14
+
+   * - Target
+     - Claim
+     - Engine, result
+     - Time
+   * - ``mutant-read-last``
+     - ``done`` and ``fail`` match from a start pulse with ``mbist_mode``
+       at 1 until ``mbist_mode`` falls, with ``scan_en`` at 0; the SRAM
+       ports always match
+     - k-induction (z3), depth 6, PASS
+     - 105 s
+   * - ``mutant-read-last-fault``
+     - The same claim on a copy with collar 4's ``read_done`` inverted
+     - PDR, fails at step 7
+     - 45 s
+   * - ``mutant-read-last-others``
+     - With every input free, ``fail``, the SRAM ports and every register
+       but collar 4's ``check_last`` and ``done`` match
+     - k-induction (z3), depth 4, PASS
+     - 38 s
+   * - ``mutant-read-last-trace``
+     - ``mbist_mode`` low for two cycles during element M5's last read,
+       then 1 again with no new pulse, parts ``done``
+     - bounded (ABC), trace at step 10249
+     - 67 s
+
+The restriction of the first proof is that of the AMBD Interface
+Specification, section 7.2: ``mbist_mode`` stays at 1 for the whole test,
+and after it falls a new pulse must follow. A monitor register in the
+miter arms the comparison of ``done`` and ``fail`` at a start pulse (the
+controller's synchronized ``test_start``, which the test access controller
+already gates with ``mbist_mode``) and disarms it when ``mbist_mode``
+falls. Start, mode, reset and the SRAM read data are otherwise free. The
+proof holds through asserted invariants, none assumed: the two copies'
+registers are equal outside collar 4's ``check_last`` and ``done``; the
+reference's twelve collars hold the same last flags and done bits; the
+sequencer's element and phase stay legal; and while armed, the mutant's
+``check_last`` is the inverse of the reference's, the last flags are
+empty while a test runs except at its first addresses, the reference's
+``done`` is 0 while a test runs, and the mutant's collar-4 done bit is set
+from element 1 on. So the reference's ``done`` implies the mutant's, and
+both outputs match. A bounded run must find ``done`` at 1 in both copies
+inside the armed window (step 10249), so the proof is not vacuous. Without
+the mode term the induction stops undecided, and on release 2.0's RTL,
+whose clear does not cover element M0, the same proof stops undecided too.
+
+The trace outside the specified use is the mechanism of design review
+item ER-4: the drop clears the done bits while the last flag is still in
+the collars' read pipeline, and the flag sets them again when the mode
+returns. Whether a test could catch the mutant in the specified use is
+answered by the first proof: none can. The four targets are part of
+revision 2.1's own checks (``make own-checks-2-1``) and of CI.
+
+6 Not done
 ==========
 
 The command's own proofs were not run with a longer limit, and no
