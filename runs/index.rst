@@ -318,6 +318,16 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 566,528
      - ``eco_2_1.rst``
+   * - R34
+     - clean clone, ``make release`` of both configurations, SIGNOFF PASS
+       for both
+     - +0.769
+     - 0
+     - +0.131, +0.130
+     - 
+     - 0
+     - 566,528
+     - ``release.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -441,3 +451,10 @@ again and revision 2.1 is a patch and an ECO script in ``eco/revision_2_1``
 with its own configuration: SIGNOFF PASS for release 2.0 with R26's
 figures and for revision 2.1 with R30's, frozen included
 (``eco_2_1.rst``, section 8).
+R34 is ``make release`` from a clean clone of commit c817cbb, followed by
+``make handoff-all``: both layouts came out equal to the recorded digests,
+and the whole sign-off at the release bars gave SIGNOFF PASS for release
+2.0 and for revision 2.1, with the lock, frozen and record checks. The
+own checks passed 16 of 16 on release 2.0, 20 of 20 on revision 2.1 and 4
+of 4 across both. It rebuilds both releases in the arrangement of R33
+(``release.rst``).

@@ -1,12 +1,14 @@
-==================================================================================
-Releases from a Clean Clone (R9, R11, R16, R18, R21, R22, R24, R26, R27, R31, R32)
-==================================================================================
+=======================================================================================
+Releases from a Clean Clone (R9, R11, R16, R18, R21, R22, R24, R26, R27, R31, R32, R34)
+=======================================================================================
 
 Each release is checked by running ``make signoff`` and then ``make
 handoff-all`` in a clean clone of its commit, with an empty build folder
 and an empty home folder, on this machine, with nothing taken from earlier
 runs. R31 is that run for release 2.1, with ``make release``, R26 for
-release 2.0, R11 for release 1.1 and R9 for release 1.0. R32 repeated
+release 2.0, R11 for release 1.1 and R9 for release 1.0. R34 rebuilt
+releases 2.0 and 2.1 after the repository kept revision 2.1 as an ECO on
+the frozen release 2.0. R32 repeated
 ``make release`` for release 2.0 after revision 2.1 was built, and R27
 ``make signoff`` for release 1.1 after release 2.0. R16, R18, R21, R22 and
 R24 are ``make release`` for revision 2.0 before it passed.
@@ -312,7 +314,60 @@ clean clone of c448ab4 (run R11) with the same figures. Release 1.0
 2752f8d, differed in the flow alone. Release 1.1 clears the last tiles
 that the drop map's hot-spot rule named there (``runs/ir_hotspots.rst``).
 
-2 Release 2.1 (R31)
+2 Releases 2.0 and 2.1 as frozen design and ECO (R34)
+=====================================================
+
+From commit b7a72b2 the repository keeps release 2.0 as the frozen design
+and revision 2.1 as an ECO on it (``runs/eco_2_1.rst``, section 8).
+``make release`` ran in a clean clone of commit c817cbb beside the
+project's folder, so that the lock check had the locked files to compare,
+with the build folder an empty folder under ``/var/cache`` and an empty
+home folder (R34). It synthesized ``rtl/`` and built release 2.0's layout
+to GDS, patched a copy of ``rtl/``, ``tb/`` and ``constraints/``,
+synthesized the copy, applied the metal-only ECO to release 2.0's routed
+database, ran the whole sign-off at the release bars on both
+configurations side by side, and then the project's own checks;
+``make handoff-all`` then wrote and checked revision 2.1's hand-off
+views from ``build/signoff/ambd_2_1``, after matching the run's five
+layout and constraint files, exit 0. The release took 42 minutes and the
+hand-off 8 more.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  gatesim      24 of 24 items passed, 712 s
+   PASS  mutants      2 of 2 items passed, 986 s
+   PASS  goals        20 of 20 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ambd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       11 of 11 items passed, 421 s
+   PASS  gatesim      24 of 24 items passed, 821 s
+   PASS  mutants      2 of 2 items passed, 1014 s
+   PASS  goals        25 of 25 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ambd_2_1: 31 passed; not applicable: rebuilt, levels, faults
+   ...
+   16 passed, 0 failed       (own-checks-2-0, release 2.0's layout and rtl/)
+   20 passed, 0 failed       (own-checks-2-1, revision 2.1's layout and copy)
+   4 passed, 0 failed        (own-checks-release, gds-layers and release-digests)
+
+Both layouts, and both synthesized netlists, are equal to those of R33,
+and ``make release-digests`` found the four files of
+``runs/release_digests.txt`` equal (the DEF of release 2.0 and of
+revision 2.1, and their GDS with time stamps cleared). Release 2.0's
+figures equal R26's: setup +0.769 ns, hold +0.131 ns, power 38.67 mW,
+drop 3.11 mV, 27 of 30 and 19 of 20 mutants caught. Revision 2.1's equal
+R31's: hold +0.130 ns, 26 of 30 and 19 of 20 mutants caught, no cell
+added, removed, resized or moved and 9 nets rerouted, within the goals of
+its configuration. The record check compared both configurations' main
+figures with their rows of ``runs/signoff.csv`` (R33). The own checks
+include the four proofs for mutant 2 of revision 2.1's draw
+(``runs/mutants_release.rst``, section 5). Releases 2.0 and 2.1 are
+therefore rebuilt and signed off at commit c817cbb. Commits de4f653 and
+c362586 first released them.
+
+3 Release 2.1 (R31)
 ===================
 
 Release 2.1 is commit c362586. ``make release`` ran in a clean clone of it
@@ -381,7 +436,7 @@ simulation passed all twelve testbench runs, the new ``restart`` included,
 on the synthesized and the final netlists. Revision 2.1 is therefore
 released at commit c362586 (section 1.1).
 
-3 Release 2.0 rebuilt (R32)
+4 Release 2.0 rebuilt (R32)
 ===========================
 
 ``make release`` ran in a clean clone of commit de4f653 beside the
@@ -393,7 +448,7 @@ Its DEF equals R19's byte for byte and its GDS gives the recorded digest
 with the time stamps cleared, so release 2.0's commit still rebuilds
 release 2.0.
 
-4 Release 2.0 (R26)
+5 Release 2.0 (R26)
 ===================
 
 Release 2.0 is commit de4f653. ``make release`` ran in a clean clone of it
@@ -431,7 +486,7 @@ gate-level simulation passed all twelve testbench runs on the synthesized
 and the final netlists, and coverage was 99.60% of lines and 98.97% of
 branches. Revision 2.0 is therefore released at commit de4f653 (section 1.2).
 
-5 Revision 2.0 (R24)
+6 Revision 2.0 (R24)
 ====================
 
 ``make release`` ran in a clean clone of commit dc9e117, with an empty
@@ -453,7 +508,7 @@ reason changes nothing here. ``make own-checks``, which ``make release``
 does not reach after a failed sign-off, was then run in the same clone and
 passed 16 of 16 in 12 minutes, the stand-ins for the mutants included.
 
-6 Revision 2.0 (R21, R22)
+7 Revision 2.0 (R21, R22)
 =========================
 
 ``make release`` ran in a clean clone of commit ab93156, which holds the
@@ -486,7 +541,7 @@ check had nothing to compare in either clone, which holds no lock beside
 it; in the project's folder it passed in R19. Revision 2.0 is therefore
 still not released.
 
-7 Revision 2.0 (R18)
+8 Revision 2.0 (R18)
 ====================
 
 ``make release`` ran in a clean clone of commit c9f7510, which holds the
@@ -517,7 +572,7 @@ bench catches the collar and address mutants in a sign-off run, but does
 not count at a release. Revision 2.0 is therefore still not released
 at that point.
 
-8 Revision 2.0 (R16)
+9 Revision 2.0 (R16)
 ====================
 
 ``make release`` ran in a clean clone of commit 0da9d31, which holds the
@@ -543,8 +598,8 @@ At a release the extra bench does not count, so the mutation check takes
 the locked testbench's 25 of 30, and an open item fails instead of being
 listed. Revision 2.0 is therefore not released.
 
-9 Release 1.1 (R11, R27)
-========================
+10 Release 1.1 (R11, R27)
+=========================
 
 R27 is ``make signoff`` in a clean clone of commit c448ab4, made after
 release 2.0 beside the project's folder, with an empty build folder under
@@ -622,14 +677,14 @@ handoff-all``: ``make prove-origin`` was last run on the frozen RTL for
 R8, and ``make timing-record`` and ``make ir-tiles`` were run on R10 in
 the project's folder only.
 
-10 Release 1.0 (R9)
+11 Release 1.0 (R9)
 ===================
 
 Release 1.0 is commit 879da3b. A clean clone of it, with an empty build
 folder and an empty home folder, ran ``make signoff`` and then ``make
 handoff-all`` on this machine, with nothing taken from earlier runs.
 
-10.1 R9 result
+11.1 R9 result
 --------------
 
 ``make signoff`` synthesized the frozen RTL, built the layout to GDS, ran
@@ -686,13 +741,13 @@ and compared the views' timing with the sign-off run in each mode and
 corner: 18 comparisons, the largest difference 39 ps of setup at the
 typical corner in func and mbist, within its allowance of 44 ps.
 
-10.2 R9 CI
+11.2 R9 CI
 ----------
 
 ``.ci/run`` on a clean clone of commit 879da3b (``make ci``) ended in CI
 PASS in 7 minutes.
 
-10.3 R9 not run
+11.3 R9 not run
 ---------------
 
 The clean clone repeated nothing outside ``make signoff`` and ``make
