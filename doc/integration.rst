@@ -13,7 +13,8 @@ this terminal to the MAC processor. The block is one hardened level,
 ports and registers is given in the AMBD Interface Specification, and its
 construction in the AMBD Design Specification. These notes give what the
 chip team needs to place it, feed it and time it. They describe revision
-2.1, whose views ``make handoff-all`` writes from sign-off run R30.
+2.1, whose views ``make handoff-all`` writes from its sign-off run
+(``signoff/ambd_2_1.toml``, run R34).
 Revision 2.1 is release 2.0's layout with a metal-only change (section 2),
 so every figure of release 2.0 holds for it unless given otherwise; the
 outline, pins and supply taps are those of release 1.1, and where a figure
@@ -27,9 +28,11 @@ abstract gives them.
 2 Views
 =======
 
-The following table lists the views handed over. ``make handoff`` writes
-them into ``build/handoff`` from the final layout and the last whole
-sign-off run, with a README that lists each file.
+The following table lists the views handed over. ``make handoff-all``
+writes revision 2.1's into ``build/handoff`` from its layout
+(``build/revision_2_1/final``) and its last whole sign-off run
+(``build/signoff/ambd_2_1``), with a README that lists each file, and
+``make handoff-all-2-0`` writes release 2.0's into ``build/handoff_2_0``.
 
 .. list-table::
    :header-rows: 1
