@@ -15,6 +15,9 @@ LAYOUT_2_0 := build/final
 include eco/revision_2_1/revision_2_1.mk
 LAYOUT_2_1 := $(REV_DIR)/final
 
+# The 125 MHz grade, a layout of revision 2.1's copy at 8.00 ns
+include grade_125/grade_125.mk
+
 # The layout, RTL and design file that the checks judge: release 2.0's
 # unless a target below names revision 2.1's
 LAYOUT_DIR   ?= $(LAYOUT_2_0)
@@ -26,7 +29,7 @@ CHECK_DESIGN ?= design.json
         signoff release own-checks own-checks-2-0 own-checks-2-1 own-checks-release \
         ir-map handoff-all handoff-all-2-0 clean
 
-all: final final-2-1
+all: final final-2-1 final-125
 
 # ---------------------------------------------------------------------------
 # Generated tables and test cases
@@ -65,6 +68,7 @@ mutants-2-1: $(REV_STAMP)
 include tools/tools.mk
 include tools/flow.mk
 include tools/revision_2_1.mk
+include tools/grade_125.mk
 include tools/checks.mk
 include scripts/checks.mk
 include scripts/read_last.mk

@@ -116,8 +116,11 @@ if {!$scan_timed} {
 # ---------------------------------------------------------------------------
 
 # One functional core period bounds every asynchronous arrival and crossing.
-# The input delays only name a clock, and the bound replaces them.
-set crossing_delay 8.70
+# The input delays only name a clock, and the bound replaces them. A speed
+# grade's mode file sets its own functional period here before this file.
+if {![info exists crossing_delay]} {
+  set crossing_delay 8.70
+}
 
 set_input_delay -clock clk_core 0.00 [get_ports {rst_core_n mbist_start}]
 set_input_delay -clock clk_apb  0.00 [get_ports rst_apb_n]

@@ -410,6 +410,14 @@ proc capturing_clock_pins {macro} {
   lsort -unique $clock_pins
 }
 
+# A speed grade asks for each SRAM clock by SRAM_EARLY_LAUNCH_PS before
+# the mean arrival at its capture registers, so that the read paths gain
+# that setup from the input paths' spare
+set early_launch 0.0
+if {[info exists ::env(SRAM_EARLY_LAUNCH_PS)]} {
+  set early_launch [expr {$::env(SRAM_EARLY_LAUNCH_PS) / 1000.0}]
+}
+
 set climbed 0
 set memories [lmap cell [get_cells -hierarchical *] {
   if {![get_property $cell is_memory]} continue
@@ -418,7 +426,7 @@ set memories [lmap cell [get_cells -hierarchical *] {
 foreach macro $memories {
   set captures [capturing_clock_pins $macro]
   if {![llength $captures]} continue
-  set target [mean_arrival $captures]
+  set target [expr {[mean_arrival $captures] - $early_launch}]
 
   # Clock pins on one net move together
   set groups {}

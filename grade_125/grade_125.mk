@@ -1,0 +1,66 @@
+# ---------------------------------------------------------------------------
+# grade_125.mk    Paths and layout targets of the 125 MHz grade
+# ---------------------------------------------------------------------------
+
+# The grade builds revision 2.1's patched copy at 8.00 ns into a folder of
+# its own, with its own constraints and flow settings
+GRADE_DIR    := build/ambd_125
+GRADE_SDC    := constraints/ambd_125_
+GRADE_CONFIG := flow/config_125.mk
+GRADE_DESIGN := grade_125/design.json
+GRADE_LAYOUT := $(GRADE_DIR)/final
+GRADE_NET    := $(GRADE_DIR)/synth/ambd.v
+GRADE_FLOW_SDC := $(GRADE_DIR)/synth/ambd.sdc
+
+# Stage targets of the shared flow, pointed at the grade's folders. The
+# register clock spread after routing keeps setup slack of 0.10 ns, since
+# 8.00 ns leaves no room for 2.0's margin of 0.60 ns.
+GRADE_FLOW_VARS = FLOW_WORK=$(GRADE_DIR)/flow FLOW_OUT=$(GRADE_DIR) FLOW_NETLIST=$(GRADE_NET) \
+                  FLOW_SDC=$(GRADE_FLOW_SDC) FLOW_CONFIG=$(GRADE_CONFIG) SDC_PREFIX=$(GRADE_SDC) \
+                  CLOCK_SKEW_SETUP_FLOOR=0.10
+
+.PHONY: floorplan-125 place-125 cts-125 route-125 final-125 final-timing-125
+
+floorplan-125: $(GRADE_NET) $(GRADE_FLOW_SDC)
+	$(MAKE) --no-print-directory floorplan $(GRADE_FLOW_VARS)
+
+place-125: $(GRADE_NET) $(GRADE_FLOW_SDC)
+	$(MAKE) --no-print-directory place $(GRADE_FLOW_VARS)
+
+cts-125: $(GRADE_NET) $(GRADE_FLOW_SDC)
+	$(MAKE) --no-print-directory cts $(GRADE_FLOW_VARS)
+
+route-125: $(GRADE_NET) $(GRADE_FLOW_SDC)
+	$(MAKE) --no-print-directory route $(GRADE_FLOW_VARS)
+
+final-125: $(GRADE_NET) $(GRADE_FLOW_SDC)
+	$(MAKE) --no-print-directory final $(GRADE_FLOW_VARS)
+
+final-timing-125: final-125
+	$(MAKE) --no-print-directory final-timing $(GRADE_FLOW_VARS)
+
+# ---------------------------------------------------------------------------
+# Function and early checks of the grade
+# ---------------------------------------------------------------------------
+
+SIGNOFF_125 := signoff run signoff/ambd_125.toml
+
+.PHONY: bench-125 mutants-125 early-125 place-checks-125 check-floorplan-125 check-floorplan-fault-125
+
+bench-125: $(REV_STAMP)
+	$(SIGNOFF_125) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_125
+
+mutants-125: $(REV_STAMP)
+	$(SIGNOFF_125) --only mutants --out $(BUILD)/signoff/mutants_125
+
+early-125: place-125
+	$(SIGNOFF_125) --early $(GRADE_DIR)/place/ambd.def --out $(BUILD)/signoff/early_125
+
+place-checks-125: place-125
+	$(SIGNOFF_125) -D layout=$(GRADE_DIR)/place/ambd.def --only placement,macros,grid --out $(BUILD)/signoff/place_125
+
+check-floorplan-125: place-125
+	$(MAKE) --no-print-directory check-floorplan $(GRADE_FLOW_VARS)
+
+check-floorplan-fault-125: place-125
+	$(MAKE) --no-print-directory check-floorplan-fault $(GRADE_FLOW_VARS)
