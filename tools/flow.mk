@@ -7,6 +7,7 @@ FLOW_NETLIST ?= build/synth/ambd.v
 FLOW_SDC     ?= build/synth/ambd.sdc
 FLOW_OUT     ?= build
 FLOW_CONFIG  ?= flow/config.mk
+SDC_PREFIX   ?= constraints/ambd_
 
 LAYPNR   ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
@@ -107,7 +108,9 @@ $(FLOW_OUT)/place/ambd.v: $(FLOW_RESULTS)/3_place.odb
 # and GDS merge then run on its database as a flow variant.
 ECO_WORK = $(FLOW_WORK)/eco
 # The clock-tree cells' tile and limit, as the tree stage spreads them
-CLOCK_TILE_SETTINGS := $(shell sed -n 's/^export \(CLOCK_TILE\(_LIMIT\)\?\) *= *\([0-9.]*\) *$$/\1=\3/p' $(FLOW_CONFIG))
+# (a grade's settings include config.mk's)
+CLOCK_TILE_SETTINGS := $(sort $(shell sed -n 's/^export \(CLOCK_TILE\(_LIMIT\)\?\) *= *\([0-9.]*\) *$$/\1=\3/p' \
+                         flow/config.mk $(FLOW_CONFIG)))
 ECO_ENV  = SLOW_LIBS="$(CORNER_LIBS_slow)" FAST_LIBS="$(CORNER_LIBS_fast)" \
            PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 AMBD_FLOW=$(abspath flow) ECO_DIR=$(abspath $(ECO_WORK)) \
            CAP_SCALE_slow=$(CAP_SCALE_slow) CAP_SCALE_fast=$(CAP_SCALE_fast) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
@@ -184,7 +187,7 @@ TIMING_RUNS = $(foreach m,$(TIMING_MODES),$(foreach c,slow fast,$(TIMING_DIR)/$(
 $(TIMING_DIR)/%.txt: $(TIMING_DIR)/ambd_slow.spef $(TIMING_DIR)/ambd_fast.spef flow/final_timing.tcl \
                      $(wildcard constraints/*.sdc)
 	LIBS="$(CORNER_LIBS_$(call corner_of,$*))" LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(FINAL_DEF) \
-	  SPEF_FILE=$(TIMING_DIR)/ambd_$(call corner_of,$*).spef MODE_SDC=constraints/ambd_$(call mode_of,$*).sdc \
+	  SPEF_FILE=$(TIMING_DIR)/ambd_$(call corner_of,$*).spef MODE_SDC=$(SDC_PREFIX)$(call mode_of,$*).sdc \
 	  MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) REPORT_FILE=$@.tmp \
 	  $(LAYPNR) -threads 4 -exit flow/final_timing.tcl > $(TIMING_DIR)/$*.log 2>&1 \
 	  || { rm -f $@.tmp; tail -20 $(TIMING_DIR)/$*.log; exit 1; }

@@ -2,9 +2,14 @@
 # synth.tcl    Synthesis of ambd at the slow corner
 # ---------------------------------------------------------------------------
 # Run from the project root: gatesyn tools/synth.tcl [sources]
+# A speed grade names its constraints and result folder in SYNTH_SDC and
+# SYNTH_OUT.
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set out build/synth
+if {[info exists ::env(SYNTH_OUT)]} {
+  set out $::env(SYNTH_OUT)
+}
 file mkdir $out
 
 set_thread_count 4
@@ -60,7 +65,11 @@ set_design_rules -same_polarity
 # Constraints
 # ---------------------------------------------------------------------------
 
-read_sdc -read_dir /opt/signoff constraints/ambd_flow.sdc
+set sdc constraints/ambd_flow.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+  set sdc $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 # Instantiated clock gates stay, also one whose enable is constant
 set clock_gates [get_cells -quiet *.u_cell]
