@@ -63,7 +63,8 @@ proc reset_tree { sync prefix } {
 
   # root: the synchronizer's second stage drives the test bypass
   # multiplexer, whose output is the domain's reset. Its Q also feeds a
-  # scan input.
+  # scan input. Placement may put buffers on either branch, and they are
+  # passed through.
   set seconds {}
   foreach inst [$block getInsts] {
     if { [string match "$sync.second*" [$inst getName]] } { lappend seconds $inst }
@@ -72,13 +73,24 @@ proc reset_tree { sync prefix } {
     utl::error FLW 751 "reset tree: [llength $seconds] second stages of $sync, one expected"
   }
   set roots {}
-  foreach iterm [[[[lindex $seconds 0] findITerm Q] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && ![[$inst getMaster] isSequential] } {
-      foreach out [$inst getITerms] {
-        if { [$out isOutputSignal] && [$out getNet] ne "NULL" } { lappend roots $out }
+  set front [list [[[lindex $seconds 0] findITerm Q] getNet]]
+  while { [llength $front] } {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { ![$iterm isInputSignal] || [[$inst getMaster] isSequential] } { continue }
+        if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+          set out [[$inst findITerm X] getNet]
+          if { $out ne "NULL" } { lappend next $out }
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if { [$out isOutputSignal] && [$out getNet] ne "NULL" } { lappend roots $out }
+        }
       }
     }
+    set front $next
   }
   if { [llength $roots] != 1 } {
     utl::error FLW 752 "reset tree: [llength $roots] multiplexer outputs behind $sync, one expected"
