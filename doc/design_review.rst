@@ -368,3 +368,79 @@ its fix and the test or run that covers it.
        generated again. Scan shift is unchanged.
      - Sign-off equivalence with ``scan_en`` at 0, ``make check-scan`` on
        the ECO netlist
+
+125 MHz grade
+=============
+
+The plan of the 125 MHz grade (AMBD Design Specification, section 14) was
+reviewed against the requirements and the grade's limits before its
+layout was judged. The review recomputed the port budgets, the SRAM
+clock-to-output and setup times from the Liberty views, the crossing
+bound, the subframe time and the scaling of power and drop, and found
+them right. It then worked the clocking change through the tree's steps
+and the sign-off configuration. The following table gives each finding,
+with its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-1
+     - The plan stated leads as late launch against early capture, while
+       the tree's steps aim at mean arrivals. On that basis SRAMs 0, 1 and
+       3 of R35 already lead by about 0.5 ns and keep only +0.28 ns at
+       8.00 ns, so a target of 0.5 ns would give them nothing, not the
+       +0.6 ns claimed.
+     - Medium
+     - Every lead is stated as a difference of mean arrivals, the
+       budgets were recomputed on it, and the aim was raised to 0.7 ns.
+     - ``make timing-classes`` on each grade layout (runs R36 to R38)
+   * - GR-2
+     - Nothing made sure that the lead is reached. The climb of step 3
+       stops silently at a full net or a weak driver, and steps 4 and 5
+       then move the capture gates and can undo it (R17 left soft-bit
+       SRAM 5 at +0.591 ns at 8.70 ns, -0.109 ns at 8.00 ns).
+     - High
+     - The lead is set in a step of its own after step 5, which logs each
+       SRAM's lead and counts those short of the aim. Step 6 changes no
+       buffer above an SRAM clock pin. The read paths' setup is held to
+       sign-off's bar, not to the aim.
+     - Flow log of each grade layout, ``make timing-classes``, sign-off
+       slack check
+   * - GR-3
+     - In the memory-test mode the read data is launched by the test
+       clock pin, but the Liberty view times it from the functional pin.
+       Step 3 moves pins by net, so the test pin can stay later than the
+       functional one, and sign-off then passes a read that is slower in
+       silicon. In R36 the test pin of survivor SRAM 0 is 0.098 ns apart
+       from its functional pin.
+     - High
+     - The new step joins every SRAM's clock pins onto its functional
+       pin's net before any climb.
+     - ``make timing-classes`` reports the spread between each SRAM's
+       clock pins (R38)
+   * - GR-4
+     - The climb applied to all twelve SRAMs, had no height limit, and
+       could rebuild the trunk connections that section 8.4.3 rejected
+       (setup -0.49 ns, drop hot spots, clock spread 0.160 ns). The
+       survivor and FIFO SRAMs need no lead.
+     - Medium
+     - The climb is limited to the soft-bit SRAMs and to three nets. It
+       may overshoot the aim by one net, which the inputs' spare of
+       over 1 ns pays for.
+     - Sign-off ir, clocks and goals checks of the grade
+   * - GR-5
+     - The grade's configuration left out revision 2.0's goals that do
+       not depend on the period (hold of 0.08 ns in every mode, clock
+       spread of 0.15 ns, power of 60 mW, cell area), which the
+       clocking change and the lower setup floor of step 6 put at risk.
+       A layout with a spread of 0.16 ns would still pass.
+     - Medium
+     - The goals are carried into ``signoff/ambd_125.toml``. Revision
+       2.0's setup margin of 0.50 ns is left out with its reason.
+     - Sign-off goals check of the grade

@@ -2476,3 +2476,188 @@ configuration and the testbench share.
    * - ``FIGURE overlap_start_ns``, ``FIGURE overlap_end_ns``
      - The power-virus window of the workload run (section 10.4), named by
        the locked ``[power]`` table
+
+14 125 MHz grade
+================
+
+The 125 MHz grade is revision 2.1 built for a modem whose core clock runs
+at 8.00 ns. Its RTL and testbench are revision 2.1's, unchanged, and it
+keeps the outline, the pins, the twelve SRAMs and the supply taps. Only
+synthesis and layout are its own, and it is judged by the sign-off level
+``ambd_125`` (``signoff/ambd_125.toml``). Its limits differ from the
+block's in the core period and a goal on the subframe time, and its
+configuration keeps revision 2.0's goals that do not depend on the period
+(hold, power, cell area and clock spread). Its constraints are
+``constraints/ambd_125_func.sdc``, ``ambd_125_shift.sdc``,
+``ambd_125_mbist.sdc`` and ``ambd_125_flow.sdc``, its flow settings
+``flow/config_125.mk``, and it is built in ``build/ambd_125``.
+
+14.1 Clocks and port budgets
+----------------------------
+
+The following table gives the grade's clocks. Uncertainties are those of
+section 8.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 18 23 23
+
+   * - Clock
+     - Period (func, mbist)
+     - Period (shift)
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - 8.00 ns
+     - 40.0 ns
+     - 260 ps
+     - 50 ps
+   * - ``clk_apb``
+     - 20.0 ns
+     - 40.0 ns
+     - 600 ps
+     - 50 ps
+
+The port budgets stay in nanoseconds, since the neighbours' logic does not
+speed up with the period. The following table gives what is left inside
+the block after the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Ports
+     - Budget outside
+     - Inside at 8.70 ns
+     - Inside at 8.00 ns
+   * - ``sb_*`` inputs, ``sb_ready``
+     - 5.65 ns
+     - 2.79 ns
+     - 2.09 ns
+   * - ``res_*``
+     - 3.90 ns
+     - 4.54 ns
+     - 3.84 ns
+   * - ``apb_*`` (``clk_apb``)
+     - 8.00 ns
+     - 11.40 ns
+     - 11.40 ns
+   * - ``mbist_done``, ``mbist_fail``
+     - half a period
+     - 4.09 ns
+     - 3.74 ns
+
+The bound on every asynchronous input and crossing (section 8.2 and the
+common constraints) is one functional core period, 8.00 ns in this grade.
+
+14.2 Budgets by path class
+--------------------------
+
+The budgets below start from release 2.1's routed layout (runs R30 and
+R31) timed with the grade's constraints on its extracted parasitics at the
+slow corner (run R35). That layout was synthesized and placed for 8.70 ns,
+so it shows where 0.70 ns less period falls before any work for the grade.
+The following table gives the worst setup slack of each class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Class
+     - 8.70 ns (R31)
+     - 8.00 ns (R35)
+     - Plan
+   * - Best-4 key compare (``u_best4``)
+     - +0.769
+     - +0.068
+     - Synthesized at 8.00 ns, placed and sized for its path
+   * - Soft-bit SRAM read into its capture register or collar
+     - +0.822
+     - +0.122 (SRAM 7) to +0.892 (SRAM 4)
+     - A lead of 0.7 ns for each (section 14.3)
+   * - Survivor and FIFO SRAM read
+     - +1.563
+     - +0.863 to +1.368
+     - None
+   * - SRAM inputs (address, data, enables, test port)
+     - +1.88
+     - +1.179 (soft-bit SRAM 2) and more
+     - Pays for the lead
+   * - Ingest from ``sb_*`` and its own counters
+     - +1.00
+     - +0.298
+     - Registers at the west edge (section 9.5)
+   * - ``sb_ready`` output
+     - +1.988
+     - +1.29
+     - None
+   * - Every other path
+     - over +1.4
+     - over +0.7
+     - None
+
+A read of a 512x32 SRAM takes 6.45 ns at the slow corner, 6.77 ns with the
+late derate, so that 8.00 - 0.26 - 6.77 = 0.97 ns remain for the wire, the
+capture register's setup time and any multiplexer ahead of it. An SRAM
+whose clock comes before its capture registers' gains the difference on
+each read path and loses it on each input path. Leads in this section are
+differences of mean clock arrivals (the mean of the early and the late
+arrival), as the balancing steps of section 8.4.3 and ``make
+timing-classes`` count them. In R35 the soft-bit SRAMs lead their capture
+registers by 0.19 ns (SRAM 7) to 1.20 ns (SRAM 5). SRAMs 0, 1 and 3 lead
+by about 0.5 ns and keep +0.28 ns, and SRAM 7 keeps +0.13 ns. Each further
+0.1 ns of lead gains about 0.1 ns on the reads and loses it on the inputs,
+whose least is +1.18 ns. The 256x64 and two-port macros are about 1.2 ns
+faster and keep +0.86 ns with the lead that the tree gives them.
+
+The best-4 compare holds 5.43 ns of logic in one cycle. Synthesis at
+8.00 ns estimates -0.79 ns for it with ideal clocks and wires by fanout,
+against -0.92 ns for release 2.0 at 8.70 ns, which placement repair turned
+into +0.77 ns. The ACS recursion is not among the paths under +0.7 ns in
+R35.
+
+Hold does not depend on the period. Release 2.1 holds +0.130 ns at the
+fast corner, and an SRAM clocked earlier makes the hold check at its
+inputs easier. Its read paths keep over +1.6 ns of hold at the fast corner.
+
+Power at the power virus scales with the clock, since leakage is 0.016 mW
+of R31's 38.67 mW: about 38.67 x 125 / 115 = 42.0 mW is expected (an
+estimate). The static drop scales with the current, from R31's 3.111 mV
+(0.259%) to about 0.282%, against the limit of 1.6%. The workload of 12,288
+cycles a subframe takes 12,288 x 8.00 = 98,304 ns, against the grade's
+limit of 98,400 ns.
+
+14.3 Clock tree and placement
+-----------------------------
+
+The tree is built as section 8.4.3 gives, and one step follows step 5:
+
+7. Every SRAM's clock pins join the net of its functional clock pin. The
+   Liberty view times the read data from the functional pin, while the
+   memory-test pin launches it in the memory-test mode, so the two must
+   not part. Each soft-bit SRAM's pins then climb their branch together,
+   one net at a time, until the SRAM leads the mean arrival at its capture
+   registers by 0.7 ns, within the fanout and driver limits of step 1 and
+   at most three nets above where they start.
+
+With a lead of 0.7 ns the soft-bit reads keep about +0.5 ns and their
+inputs about +1 ns. The step runs last because steps 4 and 5 move the
+capture gates and with them the capture registers' arrival. It is set by
+``SRAM_EARLY_LAUNCH_PS = 700`` and ``SRAM_EARLY_LAUNCH_CELLS`` (the eight
+soft-bit macros), which releases 2.0 and 2.1 leave unset. A climb that a
+full net or a weak driver stops leaves the SRAM short of 0.7 ns, and the
+log counts those. The bar is sign-off's setup check of the read paths, and
+``make timing-classes`` gives on the routed layout each SRAM's lead, its
+worst read and input slack and the spread between its clock pins.
+
+Step 6, the narrowing of the register clock spread on the routed layout,
+may take a register's setup slack down to 0.10 ns, not 0.60 ns as in
+revision 2.0, since the grade has no setup margin goal.
+
+Each SRAM's capture registers and collar sit at its data pins, as section
+7 gives, and the best-4 compare beside the ACS array, as section 9.4
+gives. Timing-driven placement draws both there. The repair at global
+route aims at -0.3 ns, as in revision 2.0. The scripted stage on the
+routed database (``flow/eco_hold.tcl``) narrows the clock spread and
+repairs hold on the extracted wires as before, and it is where a setup
+miss left after routing would be mended.
