@@ -10,7 +10,11 @@ include $(GRADE_FLOW_DIR)/config.mk
 # Clock tree
 # ---------------------------------------------------------------------------
 
-# Every SRAM is clocked 0.5 ns before the mean arrival at its capture
-# registers (AMBD Design Specification, section 12.3). The soft-bit read
-# paths need it at 8.00 ns, and their input paths keep over 1.1 ns.
-export SRAM_EARLY_LAUNCH_PS = 500
+# Each soft-bit SRAM is clocked 0.7 ns before the mean arrival at its
+# capture registers, all its clock pins on one net, at most three nets
+# above its leaf (AMBD Design Specification, section 14.3). The soft-bit
+# read paths need it at 8.00 ns and their input paths keep over 1 ns. The
+# survivor and FIFO SRAMs are about 1 ns faster and stay as steps 1 to 5
+# leave them.
+export SRAM_EARLY_LAUNCH_PS    = 700
+export SRAM_EARLY_LAUNCH_CELLS = u_softbuf.u_sram*.u_macro

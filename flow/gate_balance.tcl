@@ -410,14 +410,6 @@ proc capturing_clock_pins {macro} {
   lsort -unique $clock_pins
 }
 
-# A speed grade asks for each SRAM clock by SRAM_EARLY_LAUNCH_PS before
-# the mean arrival at its capture registers, so that the read paths gain
-# that setup from the input paths' spare
-set early_launch 0.0
-if {[info exists ::env(SRAM_EARLY_LAUNCH_PS)]} {
-  set early_launch [expr {$::env(SRAM_EARLY_LAUNCH_PS) / 1000.0}]
-}
-
 set climbed 0
 set memories [lmap cell [get_cells -hierarchical *] {
   if {![get_property $cell is_memory]} continue
@@ -426,7 +418,7 @@ set memories [lmap cell [get_cells -hierarchical *] {
 foreach macro $memories {
   set captures [capturing_clock_pins $macro]
   if {![llength $captures]} continue
-  set target [expr {[mean_arrival $captures] - $early_launch}]
+  set target [mean_arrival $captures]
 
   # Clock pins on one net move together
   set groups {}
@@ -573,6 +565,78 @@ dict for {macro_name all_gates} $capture_gates {
   incr joined [sram_to_gates $macro_name $try $all_gates]
 }
 puts "gate_balance: $joined more SRAMs joined their capture gates' nets"
+
+# ---------------------------------------------------------------------------
+# SRAMs clocked early
+# ---------------------------------------------------------------------------
+
+# A speed grade clocks the SRAMs named in SRAM_EARLY_LAUNCH_CELLS at least
+# SRAM_EARLY_LAUNCH_PS before the mean arrival at their capture registers,
+# so that their read paths gain that setup from their input paths' spare.
+# This runs last, after the gates have moved. All clock pins of every SRAM
+# go onto its functional pin's net first, since only that pin times the
+# read data in the Liberty view while the memory-test pin launches it in
+# the test mode. The named SRAMs' pins then climb together, within the
+# fanout and driver limits and at most GATE_CLIMB_LEVELS nets. Releases 2.0
+# and 2.1 set neither variable.
+if {[info exists ::env(SRAM_EARLY_LAUNCH_PS)] && $::env(SRAM_EARLY_LAUNCH_PS) > 0} {
+  set early [expr {$::env(SRAM_EARLY_LAUNCH_PS) / 1000.0}]
+  set short 0
+  foreach macro $memories {
+    set macro_name [get_full_name $macro]
+    set named 0
+    foreach pattern $::env(SRAM_EARLY_LAUNCH_CELLS) {
+      if {[string match $pattern $macro_name]} { set named 1 }
+    }
+
+    set pins [lmap pin [get_pins -of_objects $macro] {
+      if {![string match *_CLK [get_full_name $pin]]} continue
+      set pin
+    }]
+    set functional [lindex [lmap pin $pins {
+      if {[string match *BIST* [get_full_name $pin]]} continue
+      set pin
+    }] 0]
+    set net [get_nets -of_objects $functional]
+    foreach pin $pins {
+      set old [get_nets -of_objects $pin]
+      if {[get_full_name $old] eq [get_full_name $net]} continue
+      if {[llength [net_loads_of $net]] + 1 > $fanout_limit} {
+        puts "gate_balance: [get_full_name $pin] cannot join [get_full_name $net], which drives $fanout_limit pins"
+        continue
+      }
+      move_pin $pin $net
+      remove_dangling $old
+      puts "gate_balance: [get_full_name $pin] joins [get_full_name $net], its functional pin's net"
+    }
+    estimate_parasitics -placement
+    if {!$named} continue
+
+    set captures [capturing_clock_pins $macro]
+    if {![llength $captures]} { error "$macro_name has no capture register" }
+    set target [expr {[mean_arrival $captures] - $early}]
+    set level 0
+    while {$level < $::env(GATE_CLIMB_LEVELS) && [arrival $functional] > $target} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} break
+      set instance [get_property $driver instance]
+      if {$instance eq "" || ![is_repeater $instance]} break
+      set upper [get_nets -quiet -of_objects [lindex [input_pins $instance] 0]]
+      if {$upper eq ""} break
+      if {[llength [net_loads_of $upper]] + [llength $pins] > $fanout_limit || ![strong_driver $upper]} break
+      foreach pin $pins { move_pin $pin $upper }
+      remove_dangling $net
+      estimate_parasitics -placement
+      set net $upper
+      incr level
+    }
+    set lead [expr {$target + $early - [arrival $functional]}]
+    if {$lead < $early} { incr short }
+    puts [format "gate_balance: %s on %s, %d nets up, %.3f ns before its capture registers (aim %.3f ns)" \
+            $macro_name [get_full_name $net] $level $lead $early]
+  }
+  puts "gate_balance: $short SRAMs clocked early by less than the aim"
+}
 
 # ---------------------------------------------------------------------------
 # Branch record

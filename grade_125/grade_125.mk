@@ -64,3 +64,26 @@ check-floorplan-125: place-125
 
 check-floorplan-fault-125: place-125
 	$(MAKE) --no-print-directory check-floorplan-fault $(GRADE_FLOW_VARS)
+
+# ---------------------------------------------------------------------------
+# Worst path of each class and each SRAM's launch
+# ---------------------------------------------------------------------------
+
+# The grade's routed layout by default; any layout with its extracted
+# parasitics can be named, such as release 2.1's under the grade's
+# constraints. The files are taken as they stand and never remade here.
+CLASS_LAYOUT ?= $(GRADE_LAYOUT)
+CLASS_TIMING ?= $(GRADE_DIR)/timing
+CLASS_OUT    ?= $(GRADE_DIR)/classes
+
+.PHONY: timing-classes
+
+timing-classes:
+	@mkdir -p $(CLASS_OUT)
+	@for mode in func mbist; do \
+	  LIB_FILES="$(CORNER_LIBS_slow)" LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(CLASS_LAYOUT)/ambd.def \
+	    SPEF_FILE=$(CLASS_TIMING)/ambd_slow.spef MODE_SDC=$(GRADE_SDC)$$mode.sdc REPORT_FILE=$(CLASS_OUT)/$$mode.tsv \
+	    $(OPENROAD) -no_init -threads 4 -exit scripts/timing_classes.tcl > $(CLASS_OUT)/$$mode.log 2>&1 \
+	    || { tail -20 $(CLASS_OUT)/$$mode.log; exit 1; }; \
+	  echo "== $$mode, slow corner, $(CLASS_LAYOUT)"; column -t -s "$$(printf '\t')" $(CLASS_OUT)/$$mode.tsv; \
+	done

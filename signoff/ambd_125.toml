@@ -206,3 +206,39 @@ max    = 2123.05
 figure = "core_height_um"
 min    = 1326.77
 max    = 1326.79
+
+# ---------------------------------------------------------------------------
+# Goals kept from revision 2.0
+# ---------------------------------------------------------------------------
+
+# The goals that do not depend on the period. Revision 2.0's setup margin
+# of 0.50 ns is left out, since 8.00 ns leaves no room for it: setup is
+# held to the limits' bar.
+
+# Hold at the fast corner in every mode
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min    = 0.08
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min    = 0.08
+
+[[goal]]
+figure = "hold_slack_mbist_fast_1p32V_m40C_ns"
+min    = 0.08
+
+# Power-virus window power, no higher than release 1.1's at 115 MHz
+[[goal]]
+figure = "power_mw"
+max    = 60.0
+
+# Cell area with the spare cells, no larger than the layout of run R8
+[[goal]]
+figure = "cell_area_um2"
+max    = 610805
+
+# Skew of the core clock's registers
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.15
