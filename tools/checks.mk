@@ -38,6 +38,9 @@ MUTANT_SIMULATOR = poppy sim -nospecify --timescale 1ns/1ps +define+FUNCTIONAL -
                    -v $(CELL_MODELS)/sg13g2_stdcell.v -v $(CELL_MODELS)/sg13g2_udp.v
 MUTANT_ASSERTION = ^ERROR: (\S+\.sv):(\d+): \[ProcAssertFail\]
 
+XPROP_SOURCE = tests/xprop/ambd_xprop_tb.sv
+XPROP_BENCH  = $(call bench_file,$(XPROP_SOURCE))
+
 .PHONY: check-scan check-scan-fault check-xprop check-xprop-fault
 
 # ---------------------------------------------------------------------------
@@ -75,10 +78,11 @@ check-scan-fault: $(LAYOUT_IF_MISSING)
 
 check-xprop: $(LAYOUT_IF_MISSING)
 	@mkdir -p $(CHECK_DIR)/xprop $(CHECK_SCRATCH)
-	$(POPPY_SIM) --top ambd_xprop_tb tests/xprop/ambd_xprop_tb.sv $(CHECK_NETLIST) $(SIM_MODELS) \
+	$(call bench_copy,$(XPROP_SOURCE))
+	$(POPPY_SIM) --top ambd_xprop_tb $(XPROP_BENCH) $(CHECK_NETLIST) $(SIM_MODELS) \
 	  2>&1 | tee $(CHECK_DIR)/xprop/netlist.log; test $${PIPESTATUS[0]} -eq 0
 	@grep -q '^XPROP PASS' $(CHECK_DIR)/xprop/netlist.log
-	$(POPPY_SIM) --top ambd_xprop_tb tests/xprop/ambd_xprop_tb.sv $(RTL_FILES) $(SIM_MODELS) \
+	$(POPPY_SIM) --top ambd_xprop_tb $(XPROP_BENCH) $(RTL_FILES) $(SIM_MODELS) \
 	  2>&1 | tee $(CHECK_DIR)/xprop/rtl.log; test $${PIPESTATUS[0]} -eq 0
 	@grep -q '^XPROP PASS' $(CHECK_DIR)/xprop/rtl.log
 
@@ -89,7 +93,8 @@ check-xprop-fault: $(LAYOUT_IF_MISSING)
 	@mkdir -p $(CHECK_DIR)/xprop $(CHECK_SCRATCH)
 	python3 scripts/netlist_fault.py --netlist $(CHECK_NETLIST) --out $(CHECK_SCRATCH)/xprop_fault.v \
 	  tie-reset --port apb_pslverr --shut-gate
-	@if $(POPPY_SIM) --top ambd_xprop_tb tests/xprop/ambd_xprop_tb.sv $(CHECK_SCRATCH)/xprop_fault.v \
+	$(call bench_copy,$(XPROP_SOURCE))
+	@if $(POPPY_SIM) --top ambd_xprop_tb $(XPROP_BENCH) $(CHECK_SCRATCH)/xprop_fault.v \
 	    $(SIM_MODELS) > $(CHECK_DIR)/xprop/fault.log 2>&1; then \
 	  echo "check-xprop-fault: the unreset flop passed the check"; exit 1; \
 	elif ! grep -q 'XPROP FAIL' $(CHECK_DIR)/xprop/fault.log; then \

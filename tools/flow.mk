@@ -116,7 +116,7 @@ ECO_ENV  = SLOW_LIBS="$(CORNER_LIBS_slow)" FAST_LIBS="$(CORNER_LIBS_fast)" \
            CAP_SCALE_slow=$(CAP_SCALE_slow) CAP_SCALE_fast=$(CAP_SCALE_fast) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
            CLOCK_SKEW_TARGET=$(CLOCK_SKEW_TARGET) CLOCK_SKEW_SETUP_FLOOR=$(CLOCK_SKEW_SETUP_FLOOR) \
            CLOCK_SKEW_MAX_SLEW=$(CLOCK_SKEW_MAX_SLEW) $(CLOCK_TILE_SETTINGS) \
-           MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+           MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) \
            FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
 
 $(ECO_WORK)/route.def: $(FLOW_RESULTS)/5_route.odb
@@ -139,7 +139,42 @@ $(ECO_WORK)/repaired.odb: $(ECO_WORK)/route_slow.spef $(ECO_WORK)/route_fast.spe
 	  $(LAYPNR) -threads $(ECO_THREADS) -exit flow/eco_hold.tcl > $(ECO_WORK)/eco_hold.log 2>&1 \
 	  || { tail -20 $(ECO_WORK)/eco_hold.log; exit 1; }
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_WORK)/repaired.odb flow/eco_route.tcl flow/fastroute.tcl
+# A grade may take the stage twice (ECO_ROUNDS = 2). The first round's
+# changed nets are routed, the result extracted, and the second round
+# measures the clock spread and hold again on those wires, where the first
+# had estimates for the nets that it changed. Releases 2.0 and 2.1 take one.
+ECO_ROUNDS ?= 1
+
+ifeq ($(ECO_ROUNDS),2)
+$(ECO_WORK)/round1.odb: $(ECO_WORK)/repaired.odb flow/eco_route.tcl flow/fastroute.tcl
+	$(ECO_ENV) ODB_IN=$< ODB_OUT=$@ \
+	  $(LAYPNR) -threads $(ECO_THREADS) -exit flow/eco_route.tcl > $(ECO_WORK)/eco_route1.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/eco_route1.log; exit 1; }
+
+$(ECO_WORK)/round1.def: $(ECO_WORK)/round1.odb
+	ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(ECO_WORK)/round1_def.log
+
+$(ECO_WORK)/round1.spef: $(ECO_WORK)/round1.def flow/extract.tcl flow/timing.mk
+	LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$< RCX_RULES=$(RCX_RULES) SPEF_FILE=$@ \
+	  $(OPENROAD) -threads $(ECO_THREADS) -exit flow/extract.tcl > $(ECO_WORK)/extract1.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/extract1.log; exit 1; }
+
+$(ECO_WORK)/round1_%.spef: $(ECO_WORK)/round1.spef
+	grep -q '^\*C_UNIT 1 PF$$' $<
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(CAP_SCALE_$*) PF/' $< > $@
+
+$(ECO_WORK)/repaired2.odb: $(ECO_WORK)/round1_slow.spef $(ECO_WORK)/round1_fast.spef flow/eco_hold.tcl
+	$(ECO_ENV) ECO_SECOND_ROUND=1 ODB_IN=$(ECO_WORK)/round1.odb SDC_IN=$(FLOW_RESULTS)/1_2_yosys.sdc ODB_OUT=$@ \
+	  SPEF_SLOW=$(ECO_WORK)/round1_slow.spef SPEF_FAST=$(ECO_WORK)/round1_fast.spef \
+	  $(LAYPNR) -threads $(ECO_THREADS) -exit flow/eco_hold.tcl > $(ECO_WORK)/eco_hold2.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/eco_hold2.log; exit 1; }
+
+ECO_REPAIRED = $(ECO_WORK)/repaired2.odb
+else
+ECO_REPAIRED = $(ECO_WORK)/repaired.odb
+endif
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_REPAIRED) flow/eco_route.tcl flow/fastroute.tcl
 	@mkdir -p $(@D)
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ENV) ODB_IN=$< ODB_OUT=$@ \

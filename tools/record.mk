@@ -39,7 +39,7 @@ $(shell mkdir -p $(RECORD_SCRATCH) && echo $(abspath $(SIGNOFF_RUN)) | cmp -s - 
 
 # The run's parasitics hold only for the layout and constraints that it hashed
 $(RECORD_RUN_MATCHED): $(RECORD_RUN_NAME) $(SIGNOFF_RUN)/report.json $(RECORD_LAYOUT)/ambd.def \
-                       $(RECORD_MODES:%=constraints/ambd_%.sdc)
+                       $(RECORD_MODES:%=$(SDC_PREFIX)%.sdc)
 	@rm -f $(RECORD_FILES)
 	$(PYTHON) scripts/handoff.py match --run $(SIGNOFF_RUN) --layout $(LAYOUT_DIR)
 	@touch $@
@@ -52,12 +52,12 @@ $(RECORD_RUN_MATCHED): $(RECORD_RUN_NAME) $(SIGNOFF_RUN)/report.json $(RECORD_LA
 # Liberty set of a corner, its extraction name and the MODE_CORNER split are
 # those of the hand-off rules.
 $(RECORD_TABLES): $(RECORD_SCRATCH)/%/session.tsv: $(RECORD_LAYOUT)/ambd.def constraints/ambd_common.sdc \
-                  $(RECORD_MODES:%=constraints/ambd_%.sdc) scripts/timing_record.tcl $(RECORD_RUN_MATCHED)
+                  $(RECORD_MODES:%=$(SDC_PREFIX)%.sdc) scripts/timing_record.tcl $(RECORD_RUN_MATCHED)
 	@rm -f $(RECORD_FILES) $@
 	@mkdir -p $(@D)
 	LIB_FILES="$(call corner_libs,$(call case_corner,$*))" LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(RECORD_LAYOUT)/ambd.def \
 	  SPEF_FILE=$(SIGNOFF_RUN)/parasitics/$(PVT_$(call case_corner,$*)).spef \
-	  MODE_SDC=constraints/ambd_$(call case_mode,$*).sdc MODE=$(call case_mode,$*) CORNER=$(call case_corner,$*) \
+	  MODE_SDC=$(SDC_PREFIX)$(call case_mode,$*).sdc MODE=$(call case_mode,$*) CORNER=$(call case_corner,$*) \
 	  OUT_DIR=$(@D) THREADS=$(RECORD_THREADS) \
 	  $(RECORD_EXE) -no_splash -no_init -threads $(RECORD_THREADS) -exit scripts/timing_record.tcl \
 	  > $(@D)/session.log 2>&1 || { tail -n 20 $(@D)/session.log; exit 1; }
