@@ -2641,7 +2641,7 @@ The tree is built as section 8.4.3 gives, and one step follows step 5:
    at most three nets above where they start.
 
 With a lead of 0.7 ns the soft-bit reads keep about +0.5 ns and their
-inputs about +1 ns. The step runs last because steps 4 and 5 move the
+inputs about +1 ns. Step 7 runs after steps 4 and 5 because they move the
 capture gates and with them the capture registers' arrival. It is set by
 ``SRAM_EARLY_LAUNCH_PS = 700`` and ``SRAM_EARLY_LAUNCH_CELLS`` (the eight
 soft-bit macros), which releases 2.0 and 2.1 leave unset. A climb that a
@@ -2652,7 +2652,13 @@ worst read and input slack and the spread between its clock pins.
 
 Step 6, the narrowing of the register clock spread on the routed layout,
 may take a register's setup slack down to 0.10 ns, not 0.60 ns as in
-revision 2.0, since the grade has no setup margin goal.
+revision 2.0, since the grade has no setup margin goal. It runs twice in
+the grade (``ECO_ROUNDS = 2``). The first round's changed nets are routed
+on estimates, and their routing widened the spread from 0.121 ns to
+0.173 ns in run R39. The second round measures it again on the first
+round's extracted wires. The stage also repairs slew and load with 10% of
+each limit in hand, since R39 left two pins up to 1.5% over the slew
+limit and two up to 4% over the capacitance limit.
 
 Each SRAM's capture registers and collar sit at its data pins, as section
 7 gives, and the best-4 compare beside the ACS array, as section 9.4

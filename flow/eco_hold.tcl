@@ -26,6 +26,13 @@ report_worst_slack -min -digits 4
 # ---------------------------------------------------------------------------
 
 set block [ord::get_db_block]
+
+# A grade's second round starts from the first round's filled layout, whose
+# fill cells would leave no room for new cells
+if {[info exists ::env(ECO_SECOND_ROUND)]} {
+  remove_fillers
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -43,6 +50,14 @@ source $::env(AMBD_FLOW)/clock_skew_eco.tcl
 # margin of 0.6 ns, and a best-4 path of the gated layout 0.15 ns with a
 # margin of 0.8 ns, so the margin is 1.0 ns.
 repair_timing -recover_power 100 -setup_margin 1.0 -match_cell_footprint -verbose
+
+# A grade whose extracted wires leave a slew or a load over its Liberty
+# limit repairs it here, keeping ECO_DESIGN_MARGIN percent of each limit in
+# hand for the routing of the changed nets. Releases 2.0 and 2.1 leave it
+# unset.
+if {[info exists ::env(ECO_DESIGN_MARGIN)] && $::env(ECO_DESIGN_MARGIN) ne ""} {
+  repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+}
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0 \
   -max_buffer_percent 5 -verbose
