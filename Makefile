@@ -78,6 +78,8 @@ include tools/record.mk
 include scripts/ir.mk
 include tools/power.mk
 include scripts/power.mk
+include grade_125/checks_125.mk
+include grade_125/handoff_125.mk
 
 early: place
 	$(SIGNOFF) --early $(BUILD)/place/ambd.def --out $(BUILD)/signoff/early
@@ -94,24 +96,25 @@ place-checks: place
 ci:
 	bash scripts/ci.sh
 
-# Both configurations are judged side by side, each in its own folder, and
-# each log is printed once both have ended
-SIGNOFF_BOTH = \
+# The three configurations are judged side by side, each in its own
+# folder, and each log is printed once all have ended
+SIGNOFF_ALL = \
 	mkdir -p $(BUILD)/signoff; \
 	$(SIGNOFF) $(1) --out $(BUILD)/signoff/ambd > $(BUILD)/signoff/ambd.log 2>&1 & first=$$!; \
 	$(SIGNOFF_2_1) $(1) --out $(BUILD)/signoff/ambd_2_1 > $(BUILD)/signoff/ambd_2_1.log 2>&1 & second=$$!; \
-	wait $$first; status_2_0=$$?; wait $$second; status_2_1=$$?; \
-	cat $(BUILD)/signoff/ambd.log $(BUILD)/signoff/ambd_2_1.log; \
-	test $$status_2_0 -eq 0 -a $$status_2_1 -eq 0
+	$(SIGNOFF_125) $(1) --out $(BUILD)/signoff/ambd_125 > $(BUILD)/signoff/ambd_125.log 2>&1 & third=$$!; \
+	wait $$first; status_2_0=$$?; wait $$second; status_2_1=$$?; wait $$third; status_125=$$?; \
+	cat $(BUILD)/signoff/ambd.log $(BUILD)/signoff/ambd_2_1.log $(BUILD)/signoff/ambd_125.log; \
+	test $$status_2_0 -eq 0 -a $$status_2_1 -eq 0 -a $$status_125 -eq 0
 
-# The whole sign-off of both layouts, then the project's own checks
-signoff: final final-2-1
-	$(call SIGNOFF_BOTH,)
+# The whole sign-off of the three layouts, then the project's own checks
+signoff: final final-2-1 final-125 final-timing-125
+	$(call SIGNOFF_ALL,)
 	$(MAKE) own-checks
 
 # The same at the release bars, under which no item may be open
-release: final final-2-1
-	$(call SIGNOFF_BOTH,--release)
+release: final final-2-1 final-125 final-timing-125
+	$(call SIGNOFF_ALL,--release)
 	$(MAKE) own-checks
 
 # ---------------------------------------------------------------------------
@@ -137,9 +140,9 @@ own-checks-2-1: $(REV_STAMP)
 own-checks-release:
 	$(MAKE) --no-print-directory own-checks-set OWN_CHECKS="$(RELEASE_CHECKS)"
 
-# The three sets run side by side, each printing its output when it ends
+# The four sets run side by side, each printing its output when it ends
 own-checks:
-	$(MAKE) --no-print-directory -k -j3 -O own-checks-2-0 own-checks-2-1 own-checks-release
+	$(MAKE) --no-print-directory -k -j4 -O own-checks-2-0 own-checks-2-1 own-checks-125 own-checks-release
 
 # ---------------------------------------------------------------------------
 # Views for chip integration

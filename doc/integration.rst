@@ -14,7 +14,9 @@ ports and registers is given in the AMBD Interface Specification, and its
 construction in the AMBD Design Specification. These notes give what the
 chip team needs to place it, feed it and time it. They describe revision
 2.1, whose views ``make handoff-all`` writes from its sign-off run
-(``signoff/ambd_2_1.toml``, run R34).
+(``signoff/ambd_2_1.toml``, run R34). The 125 MHz grade, revision 2.1
+built for a core period of 8.00 ns, is given in section 10 by what differs
+from revision 2.1.
 Revision 2.1 is release 2.0's layout with a metal-only change (section 2),
 so every figure of release 2.0 holds for it unless given otherwise; the
 outline, pins and supply taps are those of release 1.1, and where a figure
@@ -33,6 +35,8 @@ writes revision 2.1's into ``build/handoff`` from its layout
 (``build/revision_2_1/final``) and its last whole sign-off run
 (``build/signoff/ambd_2_1``), with a README that lists each file, and
 ``make handoff-all-2-0`` writes release 2.0's into ``build/handoff_2_0``.
+``make handoff-all-125`` writes the 125 MHz grade's into
+``build/handoff_125`` (section 10).
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +319,84 @@ inactive, and none is on a scan chain (AMBD Design Specification, section
 
 What is signed off, and each open item with its best figure, is stated in
 the README.
+
+10 125 MHz grade
+================
+
+The 125 MHz grade runs ``clk_core`` at 8.00 ns (125 MHz) in the functional
+and memory test modes, where revision 2.1 runs it at 8.70 ns. Its RTL and
+testbench are revision 2.1's, and so are its outline, pins, supply taps
+and SRAMs. Sections 1 to 8 therefore hold for the grade except where this
+section gives otherwise. Synthesis and layout are the grade's own (AMBD
+Design Specification, section 14), so its netlist and layout are not a
+metal-only change of revision 2.1, and ``signoff/ambd_125.toml`` signs it
+off.
+
+``make handoff-all-125`` writes the grade's views into
+``build/handoff_125`` from its layout (``build/ambd_125/final``) and its
+last whole sign-off run (``build/signoff/ambd_125``). The folder holds the
+files of section 2 at the same corners, and the constraint files are made
+from ``constraints/ambd_125_func.sdc``, ``constraints/ambd_125_shift.sdc``
+and ``constraints/ambd_125_mbist.sdc``. The timing models carry the
+grade's own clock insertion delay, which the chip clock tree must balance
+in place of revision 2.1's.
+
+The following table gives what differs for the chip. Figures marked
+TBD-125 are to be filled from the grade's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Revision 2.1
+     - 125 MHz grade
+   * - ``clk_core``, functional and memory test modes
+     - 8.70 ns (115 MHz)
+     - 8.00 ns (125 MHz)
+   * - Left inside the block, ``sb_*``
+     - 2.79 ns
+     - 2.09 ns
+   * - Left inside the block, ``res_*``
+     - 4.54 ns
+     - 3.84 ns
+   * - Output delay of ``mbist_done`` and ``mbist_fail``
+     - 4.35 ns
+     - 4.00 ns
+   * - Bound on asynchronous inputs and crossings
+     - 8.70 ns
+     - 8.00 ns
+   * - Memory test, 5,300 cycles at most
+     - 46 us
+     - 42.4 us
+   * - Power-virus window power
+     - 38.67 mW, 32.2 mA at 1.2 V
+     - About 42.0 mW, 35.0 mA at 1.2 V (estimate, TBD-125)
+   * - Static drop at the power-virus power, VDD and VSS
+     - 0.25%, 0.26%
+     - TBD-125
+   * - Idle power between subframes
+     - 2.57 mW
+     - TBD-125
+   * - Sign-off run
+     - R34
+     - TBD-125
+
+The port budgets of section 6 are kept in nanoseconds, because the
+neighbours' logic does not speed up with the clock. The soft-bit budget of
+5.65 ns is therefore 71% of the grade's period, and the block keeps less
+of each cycle inside. The APB port, ``clk_apb`` at 20.0 ns and both clocks
+at 25 MHz in scan shift are unchanged.
+
+The power-virus figure is revision 2.1's 38.67 mW scaled by 125/115, since
+leakage is only 0.016 mW of it. The chip grid should be checked at that
+current until the grade's sign-off run gives its own figure (TBD-125), and
+the block's share of the drop budget in section 4 must then be taken from
+the same run.
+
+The memory test of section 7.2 runs with ``clk_core`` at 125 MHz, and scan
+capture cycles use the paths that the functional mode times at 125 MHz.
+The scan chains are stitched in the grade's own layout, so scan patterns
+must be generated on its netlist. The decap count of section 4, the spare
+cells of section 8 and the kit's density results of section 2 are to be
+read from the grade's layout and run (TBD-125).

@@ -23,6 +23,24 @@ RELEASE_CHECKS = gds-layers gds-layers-fault release-digests release-digests-fau
 
 OWN_CHECKS ?= $(LAYOUT_CHECKS)
 
+# Mode constraints of the layout under check, release 2.0's and 2.1's unless
+# a grade names its own
+SDC_PREFIX ?= constraints/ambd_
+
+# The X and idle benches set the core period in a localparam, which no option
+# of the simulator reaches. A grade with another period gives it here, and
+# its checks simulate a copy of each bench with that period written in.
+BENCH_CORE_PERIOD ?=
+BENCH_COPIES       = $(CHECK_SCRATCH)/benches
+
+bench_file = $(if $(BENCH_CORE_PERIOD),$(BENCH_COPIES)/$(notdir $(1)),$(1))
+bench_copy = $(if $(BENCH_CORE_PERIOD),mkdir -p $(BENCH_COPIES) && \
+  sed 's/^\( *localparam real CORE_PERIOD_NS *= *\)8\.70;/\1$(BENCH_CORE_PERIOD);/' $(1) \
+    > $(call bench_file,$(1)).part && \
+  mv -f $(call bench_file,$(1)).part $(call bench_file,$(1)) && \
+  grep -qF 'localparam real CORE_PERIOD_NS = $(BENCH_CORE_PERIOD);' $(call bench_file,$(1)) \
+  || { echo "$(1): no copy at a core period of $(BENCH_CORE_PERIOD) ns"; exit 1; })
+
 .PHONY: check-tm2 check-tm2-fault reset-tree reset-tree-fault sram-branch sram-branch-fault own-checks-set \
         mutants-left mutant-skid mutant-skid-fault mutant-gates mutant-gates-fault gds-layers gds-layers-fault \
         release-digests release-digests-fault
@@ -61,7 +79,7 @@ RESET_INPUTS  = $(if $(wildcard $(RESET_DEF)),,$(RESET_DEF)) \
                 $(foreach c,slow fast,$(if $(wildcard $(RESET_SPEF)_$(c).spef),,$(RESET_SPEF)_$(c).spef))
 
 reset_check = LIB_FILES="$(CORNER_LIBS_$(1))" LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(RESET_DEF) \
-  SPEF_FILE=$(RESET_SPEF)_$(1).spef MODE_SDC=constraints/ambd_func.sdc CORNER=$(1) \
+  SPEF_FILE=$(RESET_SPEF)_$(1).spef MODE_SDC=$(SDC_PREFIX)func.sdc CORNER=$(1) \
   MAX_LEVELS=$(RESET_LEVELS) RESETS="u_core_reset u_apb_reset" REPORT_FILE=$(2) $(3) \
   openroad -no_init -exit scripts/reset_tree.tcl > $(2:.txt=.log) 2>&1
 

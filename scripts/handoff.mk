@@ -14,6 +14,7 @@ PYTHON          ?= python3
 LAYOUT_DIR      ?= build/final
 ARRIVAL_TCL     ?= /opt/signoff/sdc.tcl
 DIE_SIZE        ?= 2142.24 1364.58
+SDC_PREFIX      ?= constraints/ambd_
 
 # The views must belong to the layout that the sign-off run read, so the
 # layout is taken as it stands and never remade from here
@@ -80,12 +81,33 @@ $(shell mkdir -p $(HANDOFF_SCRATCH) && echo $(abspath $(SIGNOFF_RUN)) | cmp -s -
         || echo $(abspath $(SIGNOFF_RUN)) > $(HANDOFF_RUN_NAME))
 
 # Parasitics and drop hold only for the layout and constraints that the run
-# hashed, so every view waits until they match
+# hashed, so every view waits until they match. The mode files of the views
+# must be among them, since a grade's prefix with another configuration's
+# run would give views at one period and parasitics and slacks at another.
 $(HANDOFF_RUN_MATCHED): $(HANDOFF_RUN_NAME) $(SIGNOFF_RUN)/report.json $(HANDOFF_LAYOUT)/ambd.def \
-                        $(HANDOFF_LAYOUT)/ambd.gds $(HANDOFF_MODES:%=constraints/ambd_%.sdc)
+                        $(HANDOFF_LAYOUT)/ambd.gds $(HANDOFF_MODES:%=$(SDC_PREFIX)%.sdc)
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/handoff.py match --run $(SIGNOFF_RUN) --layout $(LAYOUT_DIR)
+	$(PYTHON) scripts/handoff.py match --run $(SIGNOFF_RUN) --layout $(LAYOUT_DIR) \
+	  --sdc $(HANDOFF_MODES:%=$(SDC_PREFIX)%.sdc)
 	@touch $@
+
+# The match must refuse the flow's constraints, which are never a sign-off
+# mode, and a cut copy of the layout
+.PHONY: handoff-match-fault
+
+handoff-match-fault:
+	@mkdir -p $(HANDOFF_SCRATCH)/fault
+	@output=$$($(PYTHON) scripts/handoff.py match --run $(SIGNOFF_RUN) --layout $(LAYOUT_DIR) \
+	            --sdc $(SDC_PREFIX)flow.sdc 2>&1); status=$$?; echo "$$output"; \
+	[ $$status -ne 0 ] && grep -qF 'did not read $(SDC_PREFIX)flow.sdc' <<< "$$output" \
+	  || { echo "handoff-match-fault: the match did not refuse $(SDC_PREFIX)flow.sdc"; exit 1; }
+	@head -c 4096 $(HANDOFF_LAYOUT)/ambd.def > $(HANDOFF_SCRATCH)/fault/ambd.def
+	@cp $(HANDOFF_LAYOUT)/ambd.gds $(HANDOFF_SCRATCH)/fault/ambd.gds
+	@output=$$($(PYTHON) scripts/handoff.py match --run $(SIGNOFF_RUN) --layout $(LAYOUT_DIR) \
+	            --copies $(HANDOFF_SCRATCH)/fault 2>&1); status=$$?; echo "$$output"; \
+	rm -rf $(HANDOFF_SCRATCH)/fault; \
+	[ $$status -ne 0 ] && grep -qF 'fault/ambd.def differs from' <<< "$$output" \
+	  || { echo "handoff-match-fault: the match did not refuse a cut copy of ambd.def"; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Layout and netlist
@@ -95,7 +117,10 @@ $(HANDOFF_DIR)/ambd.gds $(HANDOFF_DIR)/ambd.def: $(HANDOFF_DIR)/%: $(HANDOFF_LAY
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/ambd.lef $(HANDOFF_DIR)/ambd.v &: $(HANDOFF_LAYOUT)/ambd.def scripts/handoff_abstract.tcl $(HANDOFF_RUN_MATCHED)
+# Every view reads the copy of the DEF, never the layout folder. A layout
+# written there while the views are made would otherwise meet the run's
+# parasitics in the later sessions.
+$(HANDOFF_DIR)/ambd.lef $(HANDOFF_DIR)/ambd.v &: $(HANDOFF_DIR)/ambd.def scripts/handoff_abstract.tcl $(HANDOFF_RUN_MATCHED)
 	@mkdir -p $(@D) $(HANDOFF_SCRATCH)
 	LEF_FILES="$(HANDOFF_LEFS)" DEF_FILE=$< LEF_OUT=$(HANDOFF_DIR)/ambd.lef VERILOG_OUT=$(HANDOFF_DIR)/ambd.v \
 	  $(HANDOFF_EXE) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_abstract.tcl \
@@ -107,7 +132,7 @@ $(HANDOFF_DIR)/ambd.lef $(HANDOFF_DIR)/ambd.v &: $(HANDOFF_LAYOUT)/ambd.def scri
 
 # With several corners in one session, the fast view takes the slow
 # clock-to-output, so each corner is written in a session of its own
-$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ambd_%.lib): $(HANDOFF_DIR)/ambd_%.lib: $(HANDOFF_LAYOUT)/ambd.def \
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ambd_%.lib): $(HANDOFF_DIR)/ambd_%.lib: $(HANDOFF_DIR)/ambd.def \
                            $(HANDOFF_DIR)/ambd_model_%.sdc scripts/handoff_model.tcl $(HANDOFF_RUN_MATCHED)
 	@mkdir -p $(HANDOFF_SCRATCH)
 	LIB_FILES="$(call corner_libs,$*)" LEF_FILES="$(HANDOFF_LEFS)" DEF_FILE=$< \
@@ -128,15 +153,15 @@ $(HANDOFF_DIR)/ambd_%.spef: $(SIGNOFF_RUN)/parasitics/%.spef $(HANDOFF_RUN_MATCH
 # budgets are then written against the plain clocks, with the mean clock
 # arrival that the sign-off counts them from measured at the file's corner.
 # The arrival differs by corner, so one file would not serve all three.
-$(HANDOFF_CASES:%=$(HANDOFF_DIR)/ambd_%.sdc): $(HANDOFF_DIR)/ambd_%.sdc: $(HANDOFF_LAYOUT)/ambd.def \
-                     $(HANDOFF_MODES:%=constraints/ambd_%.sdc) constraints/ambd_common.sdc $(ARRIVAL_TCL) \
+$(HANDOFF_CASES:%=$(HANDOFF_DIR)/ambd_%.sdc): $(HANDOFF_DIR)/ambd_%.sdc: $(HANDOFF_DIR)/ambd.def \
+                     $(HANDOFF_MODES:%=$(SDC_PREFIX)%.sdc) constraints/ambd_common.sdc $(ARRIVAL_TCL) \
                      scripts/handoff_arrival.tcl $(HANDOFF_RUN_MATCHED)
 	@mkdir -p $(@D) $(HANDOFF_SCRATCH)
 	sed -e '/^source constraints\/ambd_common.sdc/{r constraints/ambd_common.sdc' -e 'd}' \
-	  constraints/ambd_$(call case_mode,$*).sdc > $(HANDOFF_SCRATCH)/ambd_$*.sdc
+	  $(SDC_PREFIX)$(call case_mode,$*).sdc > $(HANDOFF_SCRATCH)/ambd_$*.sdc
 	LIB_FILES="$(call corner_libs,$(call case_corner,$*))" LEF_FILES="$(HANDOFF_LEFS)" DEF_FILE=$< \
 	  SPEF_FILE=$(SIGNOFF_RUN)/parasitics/$(PVT_$(call case_corner,$*)).spef \
-	  MODE_SDC=constraints/ambd_$(call case_mode,$*).sdc ARRIVAL_TCL=$(ARRIVAL_TCL) CORNER=$(call case_corner,$*) \
+	  MODE_SDC=$(SDC_PREFIX)$(call case_mode,$*).sdc ARRIVAL_TCL=$(ARRIVAL_TCL) CORNER=$(call case_corner,$*) \
 	  IN_SDC=$(HANDOFF_SCRATCH)/ambd_$*.sdc OUT_SDC=$@ \
 	  $(OPENROAD) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_arrival.tcl \
 	  > $(HANDOFF_SCRATCH)/arrival_$*.log 2>&1 || { tail -n 20 $(HANDOFF_SCRATCH)/arrival_$*.log; rm -f $@; exit 1; }
@@ -145,7 +170,7 @@ $(HANDOFF_CASES:%=$(HANDOFF_DIR)/ambd_%.sdc): $(HANDOFF_DIR)/ambd_%.sdc: $(HANDO
 # write_timing_model counts an input's driving cell into every arc
 $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ambd_model_%.sdc): $(HANDOFF_DIR)/ambd_model_%.sdc: $(HANDOFF_DIR)/ambd_func_%.sdc
 	rule=$$(head -n 1 $<); \
-	{ sed -e 's/^# ambd_func_$*.sdc .*/# ambd_model_$*.sdc    Functional constraints of the $* timing view/' \
+	{ sed -e 's/^# ambd_func_$*.sdc .* corner\(.*\)/# ambd_model_$*.sdc    Functional constraints of the $* timing view\1/' \
 	      -e '/^set_driving_cell /d' $<; \
 	  printf '\n%s\n# Built clock tree\n%s\n\nset_propagated_clock [all_clocks]\n' "$$rule" "$$rule"; } > $@
 
@@ -165,9 +190,13 @@ $(HANDOFF_DIR)/ir_map.png: $(HANDOFF_DIR)/ir/VDD.voltage.csv $(HANDOFF_DIR)/ir/V
 # README
 # ---------------------------------------------------------------------------
 
+# A speed grade names itself in the README's first paragraph
+HANDOFF_GRADE ?=
+
 $(HANDOFF_DIR)/README.rst: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) scripts/handoff.py
 	$(PYTHON) scripts/handoff.py readme --dir $(HANDOFF_DIR) --run $(SIGNOFF_RUN) \
-	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(PVT_$(corner)) $(SRAM_PVT_$(corner)))
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(PVT_$(corner)) $(SRAM_PVT_$(corner))) \
+	  $(if $(HANDOFF_GRADE),--grade "$(HANDOFF_GRADE)")
 
 # ---------------------------------------------------------------------------
 # Read-back check
@@ -175,12 +204,19 @@ $(HANDOFF_DIR)/README.rst: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) scripts
 
 HANDOFF_SDC_CHECKS = $(HANDOFF_CASES:%=$(HANDOFF_CHECK)/sdc_%.log)
 
+# The port check times the views at the functional core period of the mode
+# constraints
+HANDOFF_PERIOD ?= $(shell sed -n 's/^set core_period *//p' $(SDC_PREFIX)func.sdc)
+
 .PHONY: $(HANDOFF_SDC_CHECKS)
 
-# The folder against its file list, the abstract and every Liberty in
-# OpenROAD, and the three Liberty files as the corners of one timer session
+# The layout copies against the run, the folder against its file list, the
+# abstract and every Liberty in OpenROAD, and the three Liberty files as the
+# corners of one timer session
 check-handoff: handoff $(HANDOFF_SDC_CHECKS)
 	@mkdir -p $(HANDOFF_CHECK) $(HANDOFF_SCRATCH)
+	$(PYTHON) scripts/handoff.py match --run $(SIGNOFF_RUN) --layout $(LAYOUT_DIR) --copies $(HANDOFF_DIR) \
+	  --sdc $(HANDOFF_MODES:%=$(SDC_PREFIX)%.sdc) | tee $(HANDOFF_CHECK)/match.log; exit $${PIPESTATUS[0]}
 	@cd $(HANDOFF_DIR) && stat -c '%10s  %n' $(HANDOFF_FILES) README.rst | tee $(abspath $(HANDOFF_CHECK))/sizes.txt
 	@extra=$$(cd $(HANDOFF_DIR) && find . -type f -printf '%P\n' | grep -vxF $(foreach file,$(HANDOFF_FILES) README.rst,-e $(file))); \
 	  [ -z "$$extra" ] || { echo "check-handoff: $(HANDOFF_DIR) holds files that are not handed off:" $$extra; exit 1; }
@@ -189,6 +225,7 @@ check-handoff: handoff $(HANDOFF_SDC_CHECKS)
 	  $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/handoff_readback.tcl \
 	  2>&1 | tee $(HANDOFF_CHECK)/readback.log; exit $${PIPESTATUS[0]}
 	CORNERS="$(HANDOFF_CORNERS)" LIB_FILES="$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ambd_%.lib)" WORK_DIR=$(HANDOFF_SCRATCH) \
+	  CORE_PERIOD="$(HANDOFF_PERIOD)" \
 	  $(STA) -no_splash -exit scripts/handoff_corners.tcl \
 	  2>&1 | tee $(HANDOFF_CHECK)/corners.log; exit $${PIPESTATUS[0]}
 

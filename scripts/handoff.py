@@ -33,15 +33,28 @@ def digest(path):
 
 def match(args):
     inputs = read_report(args.run)["inputs"]
-    names = [name for name in inputs if name.startswith((args.layout.rstrip("/") + "/", "constraints/"))]
-    if not any(name.startswith(args.layout.rstrip("/") + "/") for name in names):
+    layout = args.layout.rstrip("/") + "/"
+    names = [name for name in inputs if name.startswith((layout, "constraints/"))]
+    if not any(name.startswith(layout) for name in names):
         sys.exit(f"handoff.py: {args.run} names no layout in {args.layout}")
-    changed = [name for name in names if not Path(name).is_file() or digest(name) != inputs[name]]
+    unread = [name for name in args.sdc if name not in inputs]
+    for name in unread:
+        print(f"handoff.py: {args.run} did not read {name}")
+
+    # Copies in a hand-off folder stand for the layout folder's files
+    files = {name: Path(name) for name in names}
+    if args.copies:
+        files.update((name, Path(args.copies) / Path(name).name) for name in names if name.startswith(layout))
+    changed = [name for name in names if not files[name].is_file() or digest(files[name]) != inputs[name]]
     for name in changed:
-        print(f"handoff.py: {name} has changed since the run in {args.run}")
-    if changed:
+        if files[name] == Path(name):
+            print(f"handoff.py: {name} has changed since the run in {args.run}")
+        else:
+            print(f"handoff.py: {files[name]} differs from {name} in the run in {args.run}")
+    if unread or changed:
         return 1
-    print(f"handoff.py: {len(names)} layout and constraint files match {args.run}")
+    where = f", with the layout copies in {args.copies}" if args.copies else ""
+    print(f"handoff.py: {len(names)} layout and constraint files match {args.run}{where}")
     return 0
 
 
@@ -117,6 +130,22 @@ def arrivals(path):
     return found
 
 
+def core_period(path):
+    found = re.search(r"^set core_period\s+(\S+)", path.read_text(), re.MULTILINE)
+    if not found:
+        sys.exit(f"handoff.py: {path} sets no core_period")
+    return found.group(1)
+
+
+def grade_sentence(folder, grade, corner):
+    func, mbist = (core_period(folder / f"ambd_{mode}_{corner}.sdc") for mode in ("func", "mbist"))
+    if func == mbist:
+        clock = f"{func} ns in the functional and memory test modes"
+    else:
+        clock = f"{func} ns in the functional mode and {mbist} ns in the memory test mode"
+    return f"These are the views of its {grade}, with ``clk_core`` at {clock}. "
+
+
 def readme(args):
     folder = Path(args.dir)
     report = read_report(args.run)
@@ -149,9 +178,10 @@ def readme(args):
     verdict = f"The run's verdict was {report['verdict']}"
     verdict += f", with these checks failed: {', '.join(failed)}." if failed else "."
     lines = ["=" * 19, "AMBD Hand-off Views", "=" * 19, ""]
+    grade = grade_sentence(folder, args.grade, corners[0][0]) if args.grade else ""
     lines += paragraph(
         f"AMBD is a flat IHP SG13G2 block with the top cell ``ambd``, {width:g} um wide and "
-        f"{height:g} um high. This folder holds its routed layout and the views that a chip is "
+        f"{height:g} um high. {grade}This folder holds its routed layout and the views that a chip is "
         f"assembled and timed with. They were written from the sign-off run in ``{args.run}``, "
         f"whose layout and mode constraints they match. {verdict}")
 
@@ -242,6 +272,8 @@ def main():
     command = commands.add_parser("match", help="fail where the layout or constraints differ from the run's")
     command.add_argument("--run", required=True)
     command.add_argument("--layout", default="build/final", help="folder of the run's layout")
+    command.add_argument("--sdc", nargs="*", default=[], help="mode constraints that the run must have read")
+    command.add_argument("--copies", help="folder whose copies of the layout files are judged instead")
     command.set_defaults(handler=match)
 
     command = commands.add_parser("figure", help="print one figure of the run")
@@ -254,6 +286,7 @@ def main():
     command.add_argument("--run", required=True)
     command.add_argument("--corner", nargs=3, action="append", required=True,
                          metavar=("NAME", "CELLS", "SRAMS"))
+    command.add_argument("--grade", help="speed grade that the views belong to, such as '125 MHz grade'")
     command.set_defaults(handler=readme)
 
     args = parser.parse_args()

@@ -31,9 +31,9 @@ set previous ""
 set result   {}
 
 foreach line $lines {
-    # Banner of the mode file
-    if {[llength $result] == 1 && [regexp {^# ambd_\w+\.sdc\s+(.*)$} $line -> title]} {
-        set line "# $output    $title at the $corner corner"
+    # Banner of the mode file, with a speed grade's name kept last
+    if {[llength $result] == 1 && [regexp {^# ambd_\w+\.sdc\s+([^,]*)(.*)$} $line -> title grade]} {
+        set line "# $output    $title at the $corner corner$grade"
     }
 
     # Arrival procedures and their calls

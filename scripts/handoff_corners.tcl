@@ -19,7 +19,11 @@ read_verilog $wrapper
 link_design ambd_ports
 
 # The clock is propagated, so the views' clock tree delays are not added back
-create_clock -name clk_core -period 8.70 [get_ports clk_core]
+set period $::env(CORE_PERIOD)
+if {![string is double -strict $period] || $period <= 0} {
+    error "no functional core period given (CORE_PERIOD '$period')"
+}
+create_clock -name clk_core -period $period [get_ports clk_core]
 set_propagated_clock [all_clocks]
 set_input_delay  0.0 -clock clk_core [get_ports res_ready]
 set_output_delay 0.0 -clock clk_core [get_ports res_valid]

@@ -12,7 +12,7 @@ PYTHON        ?= python3
 POWER_SPEF   = $(TIMING_DIR)/ambd.spef
 POWER_LIBS   = $(STDCELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
                $(foreach m,$(SRAM_CELLS),$(SRAM_LIB)/$(m)_typ_1p20V_25C.lib)
-POWER_SDC    = constraints/ambd_func.sdc
+POWER_SDC    = $(SDC_PREFIX)func.sdc
 POWER_SCOPE  = ambd_idle_tb/dut
 POWER_SCRIPT = $(PYTHON) scripts/power_idle.py
 

@@ -16,7 +16,6 @@ from pathlib import Path
 from ir_tiles import InputError, assign_units, read_def
 
 SUBFRAME_MS = 0.617
-SUBFRAME_CYCLES = 70955
 BUSY_CYCLES = 12288
 CLOCK_TOLERANCE = 0.01
 TOTAL_TOLERANCE = 0.005
@@ -419,8 +418,13 @@ def summary(args):
 
     span = activity["span_ns"]
     periods = activity["periods"]
-    idle_cycles = SUBFRAME_CYCLES - BUSY_CYCLES
-    average = (busy * BUSY_CYCLES + total * idle_cycles) / SUBFRAME_CYCLES
+
+    # A subframe is counted at the nominal core clock, the period's frequency
+    # in whole MHz, so 8.70 ns counts as 115 MHz (70,955 cycles)
+    core_mhz = round(1000.0 / periods["clk_core"])
+    subframe_cycles = round(SUBFRAME_MS * 1000.0 * core_mhz)
+    idle_cycles = subframe_cycles - BUSY_CYCLES
+    average = (busy * BUSY_CYCLES + total * idle_cycles) / subframe_cycles
 
     lines = [
         "AMBD idle power, typical corner (1.20 V, 25 C), extracted parasitics",
@@ -457,7 +461,7 @@ def summary(args):
               f"busy (power virus)   {busy:10.4f} mW  from {busy_source}",
               f"idle (this window)   {total:10.4f} mW",
               f"busy cycles          {BUSY_CYCLES:10d}",
-              f"subframe cycles      {SUBFRAME_CYCLES:10d}  ({SUBFRAME_MS} ms at 115 MHz)",
+              f"subframe cycles      {subframe_cycles:10d}  ({SUBFRAME_MS} ms at {core_mhz} MHz)",
               f"average              {average:10.4f} mW  ESTIMATE",
               f"idle energy          {total * SUBFRAME_MS:10.3f} uJ for a subframe spent idle",
               f"subframe energy      {average * SUBFRAME_MS:10.3f} uJ  ESTIMATE"]

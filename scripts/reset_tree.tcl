@@ -17,7 +17,8 @@ set fault_chain [expr { [info exists ::env(FAULT_CHAIN)] ? $::env(FAULT_CHAIN) :
 
 # The synchronizer's second stage feeds the test bypass multiplexer, whose
 # output is the domain's reset. Its Q also feeds a scan input, which is no
-# root.
+# root. Placement and hold repair may put buffers or delay cells on either
+# branch, as the 125 MHz grade's placement does, and they are passed through.
 proc reset_root { sync } {
   set seconds {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -29,16 +30,25 @@ proc reset_root { sync } {
   set q [[lindex $seconds 0] findITerm Q]
   if { $q eq "NULL" || [$q getNet] eq "NULL" } { error "$sync: second stage has no Q net" }
   set roots {}
-  foreach iterm [[$q getNet] getITerms] {
-    set master [[$iterm getInst] getMaster]
-    # the bypass multiplexer; the scan path to the next flop may carry hold
-    # buffers, which are no root
-    if { [$iterm isInputSignal] && ![$master isSequential] && [[$iterm getMTerm] getName] ne "S"
-         && [[$iterm getInst] findITerm S] ne "NULL" } {
-      foreach out [[$iterm getInst] getITerms] {
-        if { [$out isOutputSignal] && [$out getNet] ne "NULL" } { lappend roots [$out getNet] }
+  set front [list [$q getNet]]
+  while { [llength $front] > 0 } {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if { ![$iterm isInputSignal] || [$master isSequential] } { continue }
+        if { [regexp {^sg13g2_(buf|dlygate)} [$master getName]] } {
+          set out [output_of $inst]
+          if { $out ne "NULL" } { lappend next $out }
+        } elseif { [[$iterm getMTerm] getName] ne "S" && [$inst findITerm S] ne "NULL" } {
+          foreach out [$inst getITerms] {
+            if { [$out isOutputSignal] && [$out getNet] ne "NULL" } { lappend roots [$out getNet] }
+          }
+        }
       }
     }
+    set front $next
   }
   if { [llength $roots] != 1 } { error "$sync: [llength $roots] multiplexer outputs found, one expected" }
   return [lindex $roots 0]
