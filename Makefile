@@ -107,15 +107,18 @@ SIGNOFF_ALL = \
 	cat $(BUILD)/signoff/ambd.log $(BUILD)/signoff/ambd_2_1.log $(BUILD)/signoff/ambd_125.log; \
 	test $$status_2_0 -eq 0 -a $$status_2_1 -eq 0 -a $$status_125 -eq 0
 
-# The whole sign-off of the three layouts, then the project's own checks
+# The whole sign-off of the three layouts, then the project's own checks,
+# which run whatever the sign-off's verdict, so that one run reports both
 signoff: final final-2-1 final-125 final-timing-125
-	$(call SIGNOFF_ALL,)
-	$(MAKE) own-checks
+	$(call SIGNOFF_ALL,); status=$$?; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # The same at the release bars, under which no item may be open
 release: final final-2-1 final-125 final-timing-125
-	$(call SIGNOFF_ALL,--release)
-	$(MAKE) own-checks
+	$(call SIGNOFF_ALL,--release); status=$$?; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Own checks
