@@ -28,9 +28,17 @@ report_worst_slack -min -digits 4
 set block [ord::get_db_block]
 
 # A grade's second round starts from the first round's filled layout, whose
-# fill cells would leave no room for new cells
+# fill cells would leave no room for new cells. They are removed by name,
+# since remove_fillers also takes the decaps, whose LEF class is the same.
 if {[info exists ::env(ECO_SECOND_ROUND)]} {
-  remove_fillers
+  set fill_count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+      odb::dbInst_destroy $inst
+      incr fill_count
+    }
+  }
+  utl::info FLW 802 "eco: $fill_count fill cells removed for the second round"
 }
 
 set before [dict create]
