@@ -399,7 +399,7 @@ with its fix and the test or run that covers it.
      - Medium
      - Every lead is stated as a difference of mean arrivals, the
        budgets were recomputed on it, and the aim was raised to 0.7 ns.
-     - ``make timing-classes`` on each grade layout (runs R36 to R38)
+     - ``make timing-classes`` on each grade layout (runs R36 to R46)
    * - GR-2
      - Nothing made sure that the lead is reached. The climb of step 3
        stops silently at a full net or a weak driver, and steps 4 and 5
@@ -423,7 +423,7 @@ with its fix and the test or run that covers it.
      - The new step joins every SRAM's clock pins onto its functional
        pin's net before any climb.
      - ``make timing-classes`` reports the spread between each SRAM's
-       clock pins (R38)
+       clock pins (none from R38 on)
    * - GR-4
      - The climb applied to all twelve SRAMs, had no height limit, and
        could rebuild the trunk connections that section 8.4.3 rejected
@@ -443,4 +443,6 @@ with its fix and the test or run that covers it.
      - Medium
      - The goals are carried into ``signoff/ambd_125.toml``. Revision
        2.0's setup margin of 0.50 ns is left out with its reason.
-     - Sign-off goals check of the grade
+     - Sign-off goals check of the grade. In R47 hold, power and cell
+       area meet theirs, and the clock spread (0.173 ns) is open in
+       ``signoff/pending``

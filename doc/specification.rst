@@ -2459,6 +2459,10 @@ configuration and the testbench share.
    * - Level
      - ``ambd``, limits in ``signoff/ambd.limits.toml``, configuration in
        ``signoff/ambd.toml``
+   * - Levels of revision 2.1 and the 125 MHz grade
+     - ``ambd_2_1`` (``signoff/ambd_2_1.toml``) and ``ambd_125``, limits in
+       ``signoff/ambd_125.limits.toml``, configuration in
+       ``signoff/ambd_125.toml``
    * - Modes
      - ``func``, ``shift``, ``mbist``
    * - Clocks
