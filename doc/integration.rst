@@ -341,8 +341,9 @@ and ``constraints/ambd_125_mbist.sdc``. The timing models carry the
 grade's own clock insertion delay, which the chip clock tree must balance
 in place of revision 2.1's.
 
-The following table gives what differs for the chip. Figures marked
-TBD-125 are to be filled from the grade's sign-off run.
+The following table gives what differs for the chip. The grade's figures
+come from its whole sign-off run R47 on the layout of run R46, and its
+idle power from ``make own-checks-125`` on the same layout in run R48.
 
 .. list-table::
    :header-rows: 1
@@ -371,16 +372,16 @@ TBD-125 are to be filled from the grade's sign-off run.
      - 42.4 us
    * - Power-virus window power
      - 38.67 mW, 32.2 mA at 1.2 V
-     - About 42.0 mW, 35.0 mA at 1.2 V (estimate, TBD-125)
+     - 42.58 mW, 35.5 mA at 1.2 V
    * - Static drop at the power-virus power, VDD and VSS
      - 0.25%, 0.26%
-     - TBD-125
+     - 0.29%, 0.30%
    * - Idle power between subframes
      - 2.57 mW
-     - TBD-125
+     - 2.75 mW
    * - Sign-off run
      - R34
-     - TBD-125
+     - R47, R48 (SIGNOFF OPEN, section 9)
 
 The port budgets of section 6 are kept in nanoseconds, because the
 neighbours' logic does not speed up with the clock. The soft-bit budget of
@@ -388,15 +389,15 @@ neighbours' logic does not speed up with the clock. The soft-bit budget of
 of each cycle inside. The APB port, ``clk_apb`` at 20.0 ns and both clocks
 at 25 MHz in scan shift are unchanged.
 
-The power-virus figure is revision 2.1's 38.67 mW scaled by 125/115, since
-leakage is only 0.016 mW of it. The chip grid should be checked at that
-current until the grade's sign-off run gives its own figure (TBD-125), and
-the block's share of the drop budget in section 4 must then be taken from
-the same run.
+The power-virus figure is 10% above revision 2.1's, close to the 125/115
+that the clock alone gives, since leakage is only 0.016 mW of it. The
+block's share of the drop budget in section 4 is taken from the grade's
+own drop, 3.62 mV at most (VSS).
 
 The memory test of section 7.2 runs with ``clk_core`` at 125 MHz, and scan
 capture cycles use the paths that the functional mode times at 125 MHz.
 The scan chains are stitched in the grade's own layout, so scan patterns
-must be generated on its netlist. The decap count of section 4, the spare
-cells of section 8 and the kit's density results of section 2 are to be
-read from the grade's layout and run (TBD-125).
+must be generated on its netlist. The grade holds 7,467 ``sg13g2_decap_8``
+and 2,305 ``sg13g2_decap_4`` in place of the counts of section 4, and the
+same bank of 299 spare cells and 99 tie cells as section 8 gives. The
+kit's density rules of section 2 were not run on the grade's GDS.

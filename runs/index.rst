@@ -328,6 +328,124 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 566,528
      - ``release.rst``
+   * - R35
+     - release 2.1's layout timed at 8.00 ns (grade)
+     - +0.069
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - ``grade_125.rst``
+   * - R36
+     - grade layout, routed timing
+     - +0.041
+     - 0
+     - +0.107
+     - 
+     - 
+     - 
+     - ``grade_125.rst``
+   * - R37
+     - grade layout, routed timing
+     - +0.572
+     - 0
+     - +0.101
+     - 
+     - 
+     - 
+     - ``grade_125.rst``
+   * - R38
+     - grade layout, routed timing
+     - +0.606
+     - 0
+     - +0.126
+     - 
+     - 
+     - 
+     - ``grade_125.rst``
+   * - R39
+     - R38, grade sign-off, SIGNOFF FAIL
+     - +0.611
+     - 0
+     - +0.126
+     - 
+     - 0
+     - 569,110
+     - ``grade_125.rst``
+   * - R40
+     - grade layout, routed timing
+     - +0.540
+     - 0
+     - +0.068
+     - 
+     - 
+     - 
+     - ``grade_125.rst``
+   * - R41
+     - grade layout, routed timing
+     - +0.604
+     - 0
+     - +0.140
+     - 
+     - 
+     - 
+     - ``grade_125.rst``
+   * - R42
+     - grade layout, routed timing
+     - +0.585
+     - 0
+     - +0.134
+     - 
+     - 
+     - 
+     - ``grade_125.rst``
+   * - R43
+     - grade layout, routed timing
+     - +0.604
+     - 0
+     - +0.140
+     - 
+     - 
+     - 
+     - ``grade_125.rst``
+   * - R44
+     - R43, grade sign-off, SIGNOFF FAIL (one goal)
+     - +0.609
+     - 0
+     - +0.140
+     - 
+     - 0
+     - 572,349
+     - ``grade_125.rst``
+   * - R46
+     - grade layout with decaps, routed timing
+     - +0.604
+     - 0
+     - +0.139
+     - 
+     - 
+     - 
+     - ``grade_125.rst``
+   * - R47
+     - R46, grade sign-off, SIGNOFF OPEN (one goal)
+     - +0.609
+     - 0
+     - +0.139
+     - 
+     - 0
+     - 572,363
+     - ``grade_125.rst``
+   * - R48
+     - clean clone, ``make release`` of three configurations, SIGNOFF
+       PASS for 2.0 and 2.1, grade FAIL on one goal
+     - +0.769, +0.769, +0.609
+     - 0
+     - +0.131, +0.130, +0.139
+     - 
+     - 0
+     - 
+     - ``release.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -458,3 +576,18 @@ and the whole sign-off at the release bars gave SIGNOFF PASS for release
 own checks passed 16 of 16 on release 2.0, 20 of 20 on revision 2.1 and 4
 of 4 across both. It rebuilds both releases in the arrangement of R33
 (``release.rst``).
+R35 to R47 are the 125 MHz grade's (``grade_125.rst``): R35 is release
+2.1's layout timed with the grade's constraints, R36 to R43 and R46 the
+grade's layouts at 8.00 ns, and R39, R44 and R47 whole sign-off runs of
+the grade, R44 and R47 with ``--record``. Their WNS is the worst of the
+functional and memory-test modes at the slow corner, and R36's comes from
+the memory-test mode. No run has the number R45, which was a release run
+stopped in its first minute when R43's missing decaps were found.
+R48 is ``make release`` of the three configurations from a clean clone of
+commit a36ffa1, followed by ``make handoff-all`` and ``make
+handoff-all-125`` (``release.rst``, section 2): all six files of
+``runs/release_digests.txt`` came out equal, releases 2.0 and 2.1 gave
+SIGNOFF PASS at the release bars, and the grade passed 29 checks and
+failed only its goals, on the open clock spread. The own checks passed 16
+of 16, 20 of 20, 20 of 20 and 4 of 4. Its figures are in the three
+configurations' columns of the row, in the order 2.0, 2.1, grade.

@@ -52,7 +52,7 @@ the nets that the ECO changed marked in green, and
 (yellow) and the changed nets close up.
 
 The release commit is c362586. ``make release`` from a clean clone of it
-(run R31, section 2) rebuilt release 2.0's layout byte for byte and
+(run R31, section 4) rebuilt release 2.0's layout byte for byte and
 revision 2.1's layout equal to that of sign-off run R30 (files of commit
 f661c09), and gave **SIGNOFF PASS** at the release bars, with nothing
 open, the lock, frozen and record checks included. The project's own
@@ -113,7 +113,7 @@ and demands ``mbist_done`` exactly one test length after the second pulse
 with six errors and passes on revision 2.1's, and it passes at gate level
 on both of revision 2.1's netlists in sign-off. A clean clone of release
 2.0's commit de4f653 still rebuilds release 2.0, since ``make release``
-there gave SIGNOFF PASS with R19's layout byte for byte (R32, section 3).
+there gave SIGNOFF PASS with R19's layout byte for byte (R32, section 5).
 
 Release 2.1 was signed off by every check of the sign-off command at the
 release bars, frozen, equiv and rtl included (R31), by ``make
@@ -314,7 +314,72 @@ clean clone of c448ab4 (run R11) with the same figures. Release 1.0
 2752f8d, differed in the flow alone. Release 1.1 clears the last tiles
 that the drop map's hot-spot rule named there (``runs/ir_hotspots.rst``).
 
-2 Releases 2.0 and 2.1 as frozen design and ECO (R34)
+2 Release 3.0, the 125 MHz grade, with releases 2.0 and 2.1 (R48)
+=================================================================
+
+``make release`` ran in a clean clone of commit a36ffa1 beside the
+project's folder, with the build folder an empty folder under
+``/var/cache`` and an empty home folder (R48). A first call with ``make
+-j2`` stopped after 9 minutes: revision 2.1's final report and GDS merge
+are two stages of the stock flow that the make call of
+``tools/revision_2_1.mk`` names together, and with a job server they ran
+side by side, so the merge found no DEF. ``make release`` was then called
+again in the same clone without ``-j`` and went on from the stages that
+the first call had finished. It built release 2.0's layout, revision
+2.1's ECO and the grade's layout, ran the whole sign-off at the release
+bars on the three configurations side by side, and then the four sets of
+own checks. ``make handoff-all`` and ``make handoff-all-125`` then wrote
+and checked the views of revision 2.1 and of the grade.
+
+The first call took 9 minutes and the second 46, of which the three
+sign-off runs side by side took about 30.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  goals        20 of 20 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ambd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  frozen       11 of 11 items passed, 658 s
+   PASS  goals        25 of 25 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ambd_2_1: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  mutants      2 of 2 items passed, 1498 s
+   FAIL  goals        18 of 19 items passed, 0 s
+           fail clock_skew_ns: 0.17287 (at most 0.15) [open: 0.173 ns (clk_apb; clk_core 0.163 ns) ...]
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL ambd_125 (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+   ...
+   16 passed, 0 failed       (own-checks-2-0)
+   20 passed, 0 failed       (own-checks-2-1)
+   20 passed, 0 failed       (own-checks-125)
+   4 passed, 0 failed        (own-checks-release)
+
+``make release-digests`` found all six files of
+``runs/release_digests.txt`` equal: release 2.0's and revision 2.1's DEF
+and GDS as in R19 and R30, and the grade's as in R46. The grade's figures
+equal R47's (setup +0.609 ns, hold +0.139 ns, power 42.58 mW, drop 0.30%),
+and the record check compared all three configurations with their rows of
+``runs/signoff.csv``. At the release bars an open item fails, so the
+grade's one goal, open in ``signoff/pending``, fails the run there, and
+``make release`` ended with exit 2 after the own checks had run. The
+grade's idle power was 2.745 mW against its bound of 12.143 mW. After the
+release, ``make ir-tiles`` on the grade's run in the same clone left no
+hot-spot tile (51 candidate tiles, all cleared below the local bar), and
+its fault target failed both bad copies. ``make handoff-all`` and ``make
+handoff-all-125`` then wrote and checked the views of revision 2.1 and of
+the grade from their runs, every mode and corner's constraints within
+their allowance of the run's slack, exit 0 for both in 15 minutes. The
+grade's drop map is ``doc/img/ir_map_125_r48.png``, copied from
+``build/handoff_125/ir_map.png`` of R48.
+
+Releases 2.0 and 2.1 are therefore rebuilt and signed off at commit
+a36ffa1, and release 3.0 is declared there with the clock-spread goal as
+its one miss (``runs/grade_125.rst``, section 4).
+
+3 Releases 2.0 and 2.1 as frozen design and ECO (R34)
 =====================================================
 
 From commit b7a72b2 the repository keeps release 2.0 as the frozen design
@@ -367,7 +432,7 @@ include the four proofs for mutant 2 of revision 2.1's draw
 therefore rebuilt and signed off at commit c817cbb. Commits de4f653 and
 c362586 first released them.
 
-3 Release 2.1 (R31)
+4 Release 2.1 (R31)
 ===================
 
 Release 2.1 is commit c362586. ``make release`` ran in a clean clone of it
@@ -436,7 +501,7 @@ simulation passed all twelve testbench runs, the new ``restart`` included,
 on the synthesized and the final netlists. Revision 2.1 is therefore
 released at commit c362586 (section 1.1).
 
-4 Release 2.0 rebuilt (R32)
+5 Release 2.0 rebuilt (R32)
 ===========================
 
 ``make release`` ran in a clean clone of commit de4f653 beside the
@@ -448,7 +513,7 @@ Its DEF equals R19's byte for byte and its GDS gives the recorded digest
 with the time stamps cleared, so release 2.0's commit still rebuilds
 release 2.0.
 
-5 Release 2.0 (R26)
+6 Release 2.0 (R26)
 ===================
 
 Release 2.0 is commit de4f653. ``make release`` ran in a clean clone of it
@@ -486,7 +551,7 @@ gate-level simulation passed all twelve testbench runs on the synthesized
 and the final netlists, and coverage was 99.60% of lines and 98.97% of
 branches. Revision 2.0 is therefore released at commit de4f653 (section 1.2).
 
-6 Revision 2.0 (R24)
+7 Revision 2.0 (R24)
 ====================
 
 ``make release`` ran in a clean clone of commit dc9e117, with an empty
@@ -508,7 +573,7 @@ reason changes nothing here. ``make own-checks``, which ``make release``
 does not reach after a failed sign-off, was then run in the same clone and
 passed 16 of 16 in 12 minutes, the stand-ins for the mutants included.
 
-7 Revision 2.0 (R21, R22)
+8 Revision 2.0 (R21, R22)
 =========================
 
 ``make release`` ran in a clean clone of commit ab93156, which holds the
@@ -541,7 +606,7 @@ check had nothing to compare in either clone, which holds no lock beside
 it; in the project's folder it passed in R19. Revision 2.0 is therefore
 still not released.
 
-8 Revision 2.0 (R18)
+9 Revision 2.0 (R18)
 ====================
 
 ``make release`` ran in a clean clone of commit c9f7510, which holds the
@@ -572,8 +637,8 @@ bench catches the collar and address mutants in a sign-off run, but does
 not count at a release. Revision 2.0 is therefore still not released
 at that point.
 
-9 Revision 2.0 (R16)
-====================
+10 Revision 2.0 (R16)
+=====================
 
 ``make release`` ran in a clean clone of commit 0da9d31, which holds the
 layout flow of 7d6680d and the RTL of c82ffdd. It synthesized the RTL,
@@ -598,7 +663,7 @@ At a release the extra bench does not count, so the mutation check takes
 the locked testbench's 25 of 30, and an open item fails instead of being
 listed. Revision 2.0 is therefore not released.
 
-10 Release 1.1 (R11, R27)
+11 Release 1.1 (R11, R27)
 =========================
 
 R27 is ``make signoff`` in a clean clone of commit c448ab4, made after
@@ -677,14 +742,14 @@ handoff-all``: ``make prove-origin`` was last run on the frozen RTL for
 R8, and ``make timing-record`` and ``make ir-tiles`` were run on R10 in
 the project's folder only.
 
-11 Release 1.0 (R9)
+12 Release 1.0 (R9)
 ===================
 
 Release 1.0 is commit 879da3b. A clean clone of it, with an empty build
 folder and an empty home folder, ran ``make signoff`` and then ``make
 handoff-all`` on this machine, with nothing taken from earlier runs.
 
-11.1 R9 result
+12.1 R9 result
 --------------
 
 ``make signoff`` synthesized the frozen RTL, built the layout to GDS, ran
@@ -741,13 +806,13 @@ and compared the views' timing with the sign-off run in each mode and
 corner: 18 comparisons, the largest difference 39 ps of setup at the
 typical corner in func and mbist, within its allowance of 44 ps.
 
-11.2 R9 CI
+12.2 R9 CI
 ----------
 
 ``.ci/run`` on a clean clone of commit 879da3b (``make ci``) ended in CI
 PASS in 7 minutes.
 
-11.3 R9 not run
+12.3 R9 not run
 ---------------
 
 The clean clone repeated nothing outside ``make signoff`` and ``make
