@@ -2,17 +2,40 @@
 # timing_classes.tcl    Worst setup path of each path class, SRAM launch
 # ---------------------------------------------------------------------------
 
-foreach name {LIB_FILES LEF_FILES DEF_FILE SPEF_FILE MODE_SDC REPORT_FILE} {
+# A routed layout is read as DEF with its extracted parasitics. A stage's
+# database before routing (ODB_FILE) is timed on placement estimates, or on
+# its global routes where GUIDE_FILE names them, with the flow's wire values
+# for the slow corner.
+set estimated [expr {[info exists ::env(ODB_FILE)] && $::env(ODB_FILE) ne ""}]
+set needed [expr {$estimated ? {LIB_FILES ODB_FILE RC_TCL MODE_SDC REPORT_FILE}
+                             : {LIB_FILES LEF_FILES DEF_FILE SPEF_FILE MODE_SDC REPORT_FILE}}]
+foreach name $needed {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
 }
 
-foreach lib $::env(LIB_FILES) { read_liberty $lib }
-foreach lef $::env(LEF_FILES) { read_lef $lef }
-read_def $::env(DEF_FILE)
-read_spef $::env(SPEF_FILE)
+if {$estimated} {
+  define_corners slow
+  foreach lib $::env(LIB_FILES) { read_liberty $lib }
+  read_db $::env(ODB_FILE)
+  foreach script $::env(RC_TCL) { source $script }
+} else {
+  foreach lib $::env(LIB_FILES) { read_liberty $lib }
+  foreach lef $::env(LEF_FILES) { read_lef $lef }
+  read_def $::env(DEF_FILE)
+  read_spef $::env(SPEF_FILE)
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
+
+if {$estimated} {
+  if {[info exists ::env(GUIDE_FILE)] && $::env(GUIDE_FILE) ne ""} {
+    read_guides $::env(GUIDE_FILE)
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
 
 set report [open $::env(REPORT_FILE).tmp w]
 
@@ -66,7 +89,7 @@ proc mean_arrival {pin} {
 }
 
 puts $report ""
-puts $report "sram\tread_ns\tlaunch_ns\tcapture_ns\tearly_ns\ttest_clock_apart_ns\tinput_ns\tinput_end"
+puts $report "sram\tread_ns\tlaunch_ns\tcapture_ns\tearly_ns\ttest_clock_apart_ns\tcommon_path_credit_ns\tinput_ns\tinput_end"
 foreach cell [get_cells -hierarchical *] {
   if {![get_property $cell is_memory]} continue
   set outputs {}
@@ -95,11 +118,50 @@ foreach cell [get_cells -hierarchical *] {
     set apart [expr {max($apart, abs([mean_arrival $test_pin] - [mean_arrival $own_pin]))}]
   }
 
+  # Common-path credit on the worst read path, from its report
+  set ::read_from $outputs
+  with_output_to_variable text { report_checks -from $::read_from -path_delay max -group_path_count 1 -format full_clock -digits 3 }
+  if {![string length $text]} { error "no read path report for [get_full_name $cell]" }
+  # A report without the line gives no credit, which is written as "none"
+  if {[regexp -line {(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock reconvergence pessimism} $text -> credit]} {
+    set credit [format %.3f $credit]
+  } else {
+    set credit none
+  }
+
   set input [lindex [find_timing_paths -to $inputs -path_delay max -group_path_count 1] 0]
   if {$input eq ""} { error "[get_full_name $cell] has no input path" }
-  puts $report [format "%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%s" [get_full_name $cell] $read_slack \
-    $launch $capture [expr {$capture - $launch}] $apart [get_property $input slack] \
+  puts $report [format "%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%s\t%.3f\t%s" [get_full_name $cell] $read_slack \
+    $launch $capture [expr {$capture - $launch}] $apart $credit [get_property $input slack] \
     [get_full_name [get_property $input endpoint]]]
+}
+
+# ---------------------------------------------------------------------------
+# Register clock spread
+# ---------------------------------------------------------------------------
+
+# Latest less earliest mean arrival at the clock pins of each clock's
+# registers, SRAMs and clock gates left out
+puts $report ""
+puts $report "clock\tregisters\tearliest_ns\tlatest_ns\tspread_ns\tlatest_register"
+foreach clock {clk_core clk_apb} {
+  set low 1e9
+  set high -1e9
+  set count 0
+  set latest ""
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set instance [get_cells -of_objects $pin]
+    if {[get_property $instance is_memory] || [get_property $instance is_clock_gate]} continue
+    set value [mean_arrival $pin]
+    incr count
+    set low [expr {min($low, $value)}]
+    if {$value > $high} {
+      set high $value
+      set latest [get_full_name $instance]
+    }
+  }
+  if {$count == 0} { error "no register on $clock" }
+  puts $report [format "%s\t%d\t%.3f\t%.3f\t%.3f\t%s" $clock $count $low $high [expr {$high - $low}] $latest]
 }
 
 close $report
