@@ -2634,35 +2634,79 @@ limit of 98,400 ns.
 14.3 Clock tree and placement
 -----------------------------
 
-The tree is built as section 8.4.3 gives, and one step follows step 5:
+The grade's SRAM clock pins hang on a trunk of their own from the
+``clk_core`` port, and the register tree carries registers and clock gates
+only. In release 2.1's tree the SRAMs share the register tree's nets, and
+to clock the soft-bit SRAMs early their pins and their collar gates took
+the trunk nets above the capture gates, which then stayed on leaf nets and
+came late. The register clock spread stayed at 0.173 ns against 0.15 ns
+(run R47) after four layouts that varied the routed stage.
 
-7. Every SRAM's clock pins join the net of its functional clock pin. The
-   Liberty view times the read data from the functional pin, while the
-   memory-test pin launches it in the memory-test mode, so the two must
-   not part. Each soft-bit SRAM's pins then climb their branch together,
-   one net at a time, until the SRAM leads the mean arrival at its capture
-   registers by 0.7 ns, within the fanout and driver limits of step 1 and
-   at most three nets above where they start.
+The tree is built in four parts:
 
-With a lead of 0.7 ns the soft-bit reads keep about +0.5 ns and their
-inputs about +1 ns. Step 7 runs after steps 4 and 5 because they move the
-capture gates and with them the capture registers' arrival. It is set by
-``SRAM_EARLY_LAUNCH_PS = 700`` and ``SRAM_EARLY_LAUNCH_CELLS`` (the eight
-soft-bit macros), which releases 2.0 and 2.1 leave unset. A climb that a
-full net or a weak driver stops leaves the SRAM short of 0.7 ns, and the
-log counts those. The bar is sign-off's setup check of the read paths, and
-``make timing-classes`` gives on the routed layout each SRAM's lead, its
-worst read and input slack and the spread between its clock pins.
+1. Before the tree builder runs, every SRAM clock pin, functional and
+   memory-test (28 pins on 12 SRAMs), leaves ``clk_core`` and waits on an
+   undriven net (``flow/sram_park.tcl``). A trunk laid before the builder
+   ran was buffered again by it, with the SRAM pins on its register
+   tree, in a trial at the tree stage.
+2. The tree builder builds the register tree, and step 5 of section 8.4.3
+   balances every gate, the capture gates and collars included, against
+   the free registers. Steps 1 to 4 and the SRAM step of release
+   3.0, which move SRAMs and gates on the register tree, are left out. A
+   gate on a tree buffer weaker than ``sg13g2_buf_4`` takes that size for
+   the buffer.
+3. The trunk is laid (``flow/sram_trunk.tcl``). A ``sg13g2_buf_16`` root
+   stands beside the port. SRAMs whose clock pins lie within 500 um of
+   each other form a group (survivor SRAM 0, survivor SRAM 1, the FIFO
+   pair, soft-bit SRAMs 0 to 3 and soft-bit SRAMs 4 to 7). Each group
+   buffer is reached along the shortest path clear of the macros, with
+   ``sg13g2_buf_16`` repeaters at most 800 um apart, and drives one leaf
+   buffer for each SRAM, which drives all the SRAM's clock pins, so that
+   the functional and memory-test pins never part (GR-3).
+4. Each SRAM's lead over the mean arrival at its capture registers is set
+   on its leaf after the gates are balanced: 0.8 to 0.9 ns for the soft-bit
+   SRAMs and 0.3 to 0.4 ns for the survivor and FIFO SRAMs. A leaf that
+   comes too early gets delay cells ahead of it, one that comes too late
+   takes the size that makes it earliest, and the log gives each lead.
+
+The repeater spacing was chosen at the tree stage. With 250, 320, 400, 500
+and 600 um the far group (soft-bit SRAMs 4 to 7, 2.4 mm of path) reached
+leads of at most 0.21, 0.37, 0.54, 0.62 and 0.66 ns. With 800 um it
+reached 0.69 to 0.73 ns with ``sg13g2_buf_8`` leaves, and the slew at the
+repeater inputs stayed under 0.27 ns. That group stays short of the aim.
+
+The read paths lose common-path credit. Sign-off derates cell and net
+delays by 5% early and late, so the credit on a path is a tenth of the
+clock path that launch and capture share. In R46 the soft-bit reads shared
+four or five buffers with their captures and were credited 0.09 to 0.14 ns,
+the survivor and FIFO reads 0.10 to 0.12 ns. On the trunk they share only
+the port, and ``make timing-classes`` gives no credit on any read path (run
+R49). The soft-bit aim is therefore 0.1 ns above the 0.7 ns of section
+14.2. The input paths lose the same credit and the lead, and keep over
++1.3 ns (R49).
 
 Step 6, the narrowing of the register clock spread on the routed layout,
-may take a register's setup slack down to 0.10 ns, not 0.60 ns as in
-revision 2.0, since the grade has no setup margin goal. It runs twice in
-the grade (``ECO_ROUNDS = 2``). The first round's changed nets are routed
-on estimates, and their routing widened the spread from 0.121 ns to
-0.173 ns in run R39. The second round measures it again on the first
-round's extracted wires. The stage also repairs slew and load with 10% of
-each limit in hand, since R39 left two pins up to 1.5% over the slew
-limit and two up to 4% over the capacitance limit.
+runs twice (``ECO_ROUNDS = 2``) with a setup floor of 0.60 ns, as in
+revision 2.0, since the goals of the grade keep revision 2.0's setup
+margin of 0.50 ns. The routing of a round's changes widens the spread:
+from 0.12 to 0.144 ns in release 2.0 (R19), from 0.121 to 0.173 ns in R39
+and from 0.145 to 0.161 ns in the second round of R41. The widest of
+these, 0.052 ns, is the allowance, so the spread must come to 0.098 ns or
+less before routing for 0.15 ns after it. The step's aim of 0.12 ns is
+kept, since the second round measures again on the first round's wires and
+its own routing widened by 0.016 ns (R41) and 0.001 ns (R49). Where a late
+register's gate has at least 2.0 ns of enable slack, the step may size the
+buffer above that gate (``CLOCK_SKEW_GATE_SLACK``). The APB gates' enables
+have a 20 ns period, and in R47 the latest APB registers sat behind the
+gate of ID 2 on a ``sg13g2_buf_1`` leaf that the step could not touch.
+
+The tree is judged at the tree stage and at global route by ``make
+timing-classes-stage`` (the worst path of each class, each SRAM's lead and
+the register spread of each clock on estimated wires at the slow corner),
+and on the routed layout by ``make timing-classes``. The estimates before
+routing read the gated branches differently from extraction, so they are
+compared with the same figures of R46 (0.581 ns on ``clk_core`` and
+0.505 ns on ``clk_apb`` at the tree stage), not with the goal.
 
 Each SRAM's capture registers and collar sit at its data pins, as section
 7 gives, and the best-4 compare beside the ACS array, as section 9.4

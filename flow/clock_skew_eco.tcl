@@ -31,7 +31,9 @@
 # CLOCK_SKEW_SETUP_FLOOR, or gets a clock slew above the larger of its own
 # and CLOCK_SKEW_MAX_SLEW. Buffers above a clock gate or an SRAM clock pin are
 # not touched, so the gates' enable timing and the SRAM read paths keep their
-# clock. Changed and added cells are legalized here, with at most
+# clock, except that with CLOCK_SKEW_GATE_SLACK the buffer above the gate of a
+# late register may take a size where every gate below it has that much
+# enable slack. Changed and added cells are legalized here, with at most
 # CLOCK_TILE_LIMIT clock-tree cells in a tile as the tree stage spreads
 # them, and fixed; their wires are left to the router (eco_hold.tcl), and
 # the spread is measured again on extracted wires by the final timing.
@@ -96,6 +98,39 @@ proc skew_pure {cell_name} {
   return 1
 }
 
+# With CLOCK_SKEW_GATE_SLACK set, a buffer above clock gates may change if
+# nothing but registers and gates hangs beneath and every gate's enable has
+# at least that setup slack
+set skew_gate_slack [expr {[info exists ::env(CLOCK_SKEW_GATE_SLACK)] ? $::env(CLOCK_SKEW_GATE_SLACK) : ""}]
+proc skew_gate_enable_slack {instance} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+    if {[string match */CLK [get_full_name $pin]]} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF"} { set worst [expr {min($worst, $slack)}] }
+  }
+  return $worst
+}
+proc skew_open {cell_name} {
+  set frontier [list [get_cells $cell_name]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach instance $frontier {
+      foreach load [skew_loads [get_nets -of_objects [skew_out $instance]]] {
+        set below [get_property $load instance]
+        if {[skew_repeater $below]} { lappend next $below; continue }
+        if {[get_property $below is_clock_gate]} {
+          if {[skew_gate_enable_slack $below] < $::skew_gate_slack} { return 0 }
+          lappend next $below
+          continue
+        }
+        if {[get_property $below is_memory] || ![get_property $below is_sequential]} { return 0 }
+      }
+    }
+    set frontier $next
+  }
+  return 1
+}
 
 proc skew_range {} {
   set low 1e9
@@ -463,6 +498,18 @@ foreach skew_clock [lmap clock [all_clocks] { get_name $clock }] {
         if {[skew_try $cell 0 skew_cost_late]} { set moved 1; break }
       }
       set cell [dict get $skew_parent $cell]
+    }
+
+    # A grade may also size the buffer above a gate whose enable has setup
+    # slack to give, such as the APB gates on their 20 ns period: their
+    # latest registers cannot come earlier otherwise
+    if {!$moved && $skew_gate_slack ne ""} {
+      set cell [dict get $skew_parent $::skew_focus]
+      while {$cell ne "" && ![get_property [get_cells $cell] is_clock_gate]} { set cell [dict get $skew_parent $cell] }
+      if {$cell ne ""} { set cell [dict get $skew_parent $cell] }
+      if {$cell ne "" && ![get_property [get_cells $cell] is_clock_gate] && [skew_open $cell]} {
+        if {[skew_try $cell 0 skew_cost_late]} { set moved 1 }
+      }
     }
     if {!$moved} { dict set skew_stuck $::skew_focus 1 }
   }

@@ -16,6 +16,8 @@ foreach clock [all_clocks] {
   }
 }
 
+source [file join [file dirname [info script]] sram_trunk.tcl]
+
 source [file join [file dirname [info script]] gate_balance.tcl]
 source [file join [file dirname [info script]] clock_spread.tcl]
 

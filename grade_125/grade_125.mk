@@ -13,8 +13,9 @@ GRADE_NET    := $(GRADE_DIR)/synth/ambd.v
 GRADE_FLOW_SDC := $(GRADE_DIR)/synth/ambd.sdc
 
 # Stage targets of the shared flow, pointed at the grade's folders.
-# - The register clock spread after routing keeps setup slack of 0.10 ns,
-#   since 8.00 ns leaves no room for 2.0's margin of 0.60 ns.
+# - The buffer above a late register's gate may take a size where every
+#   gate below it keeps 2.0 ns of enable slack (the APB gates' enables have
+#   a 20 ns period). The setup floor of that stage is release 2.0's.
 # - The stage on the routed database runs twice. In the first grade layout
 #   that sign-off judged (run R39) the routing of its changes widened the
 #   spread from 0.121 ns to 0.173 ns, where release 2.0's widened 0.12 to
@@ -25,7 +26,7 @@ GRADE_FLOW_SDC := $(GRADE_DIR)/synth/ambd.sdc
 #   limit.
 GRADE_FLOW_VARS = FLOW_WORK=$(GRADE_DIR)/flow FLOW_OUT=$(GRADE_DIR) FLOW_NETLIST=$(GRADE_NET) \
                   FLOW_SDC=$(GRADE_FLOW_SDC) FLOW_CONFIG=$(GRADE_CONFIG) SDC_PREFIX=$(GRADE_SDC) \
-                  CLOCK_SKEW_SETUP_FLOOR=0.10 ECO_ROUNDS=2 ECO_DESIGN_MARGIN=10
+                  ECO_ROUNDS=2 ECO_DESIGN_MARGIN=10 CLOCK_SKEW_GATE_SLACK=2.0
 
 .PHONY: floorplan-125 place-125 cts-125 route-125 final-125 final-timing-125
 
