@@ -47,7 +47,8 @@ CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -m
 FLOORPLAN_SCRIPTS = $(FLOW_CONFIG) flow/floorplan.py flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl \
                     flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/power_taps.tcl
 PLACE_SCRIPTS     = flow/scan_stitch.tcl flow/reset_tree.tcl flow/spares.tcl flow/rc_corners.tcl flow/unit_straps.tcl
-CTS_SCRIPTS       = flow/post_cts.tcl flow/gate_balance.tcl flow/clock_spread.tcl flow/rc_corners.tcl
+CTS_SCRIPTS       = flow/post_cts.tcl flow/gate_balance.tcl flow/clock_spread.tcl flow/rc_corners.tcl \
+                    flow/sram_park.tcl flow/sram_trunk.tcl
 
 .PHONY: floorplan place cts route eco final final-timing check-floorplan check-floorplan-fault
 
@@ -115,7 +116,8 @@ ECO_ENV  = SLOW_LIBS="$(CORNER_LIBS_slow)" FAST_LIBS="$(CORNER_LIBS_fast)" \
            PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 AMBD_FLOW=$(abspath flow) ECO_DIR=$(abspath $(ECO_WORK)) \
            CAP_SCALE_slow=$(CAP_SCALE_slow) CAP_SCALE_fast=$(CAP_SCALE_fast) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
            CLOCK_SKEW_TARGET=$(CLOCK_SKEW_TARGET) CLOCK_SKEW_SETUP_FLOOR=$(CLOCK_SKEW_SETUP_FLOOR) \
-           CLOCK_SKEW_MAX_SLEW=$(CLOCK_SKEW_MAX_SLEW) $(CLOCK_TILE_SETTINGS) \
+           CLOCK_SKEW_MAX_SLEW=$(CLOCK_SKEW_MAX_SLEW) CLOCK_SKEW_GATE_SLACK=$(CLOCK_SKEW_GATE_SLACK) \
+           $(CLOCK_TILE_SETTINGS) \
            MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) \
            FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
 
