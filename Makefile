@@ -72,6 +72,7 @@ include tools/grade_125.mk
 include tools/checks.mk
 include scripts/checks.mk
 include scripts/read_last.mk
+include scripts/candidate_bank.mk
 include scripts/handoff.mk
 include tools/handoff.mk
 include tools/record.mk
@@ -138,7 +139,7 @@ own-checks-2-0:
 	$(MAKE) --no-print-directory own-checks-set
 
 own-checks-2-1: $(REV_STAMP)
-	$(MAKE) --no-print-directory own-checks-set OWN_CHECKS="$(LAYOUT_CHECKS) $(READ_LAST_CHECKS)" $(REV_VARS)
+	$(MAKE) --no-print-directory own-checks-set OWN_CHECKS="$(LAYOUT_CHECKS) $(READ_LAST_CHECKS) $(CANDIDATE_BANK_CHECKS)" $(REV_VARS)
 
 own-checks-release:
 	$(MAKE) --no-print-directory own-checks-set OWN_CHECKS="$(RELEASE_CHECKS)"

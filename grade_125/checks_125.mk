@@ -19,7 +19,8 @@ GRADE_IDLE_MW := 12.143
 # The grade's layout and timing with revision 2.1's patched copy, the grade's
 # constraints and benches at 8.00 ns, and folders of its own
 GRADE_CHECK_VARS = LAYOUT_DIR=$(GRADE_LAYOUT) FINAL_DEF=$(GRADE_LAYOUT)/ambd.def TIMING_DIR=$(GRADE_DIR)/timing \
-                   CHECK_RTL=$(REV_DIR)/rtl READ_LAST_RTL=$(REV_DIR)/rtl CHECK_DESIGN=$(GRADE_DESIGN) \
+                   CHECK_RTL=$(REV_DIR)/rtl READ_LAST_RTL=$(REV_DIR)/rtl CANDIDATE_BANK_RTL=$(REV_DIR)/rtl \
+                   CHECK_DESIGN=$(GRADE_DESIGN) \
                    SDC_PREFIX=$(GRADE_SDC) BENCH_CORE_PERIOD=8.00 \
                    CHECK_DIR=$(GRADE_DIR)/checks CHECK_SCRATCH=$(GRADE_DIR)/checks-work \
                    POWER_DIR=$(GRADE_DIR)/power_idle POWER_SCRATCH=$(GRADE_DIR)/power-work POWER_NAME=ambd_125 \
@@ -32,4 +33,4 @@ GRADE_CHECK_VARS = LAYOUT_DIR=$(GRADE_LAYOUT) FINAL_DEF=$(GRADE_LAYOUT)/ambd.def
 .PHONY: own-checks-125
 
 own-checks-125: $(REV_STAMP)
-	$(MAKE) --no-print-directory own-checks-set OWN_CHECKS="$(LAYOUT_CHECKS) $(READ_LAST_CHECKS)" $(GRADE_CHECK_VARS)
+	$(MAKE) --no-print-directory own-checks-set OWN_CHECKS="$(LAYOUT_CHECKS) $(READ_LAST_CHECKS) $(CANDIDATE_BANK_CHECKS)" $(GRADE_CHECK_VARS)

@@ -56,10 +56,13 @@ runs ``restart`` and ``rows``; mutant 20 still is in R30.
        testbench runs (section 4). The command's proof stops undecided.
    * - 103 (control)
      - ``u_decoder.u_sched.candidate_bank`` loses its reset
-     - The launch gate is open during a reset, so the register takes the
-       walk's bank at every ``clk_core`` edge of the reset, and it is
-       read only as the bank of a launched candidate. This is read from
-       the RTL and not proved; the command's proof stops undecided.
+     - Changes no output in the specified use, proved (section 6). The launch
+       gate is open in reset, so the register takes ``walk_bank``, held at 0,
+       at the first ``clk_core`` edge of every reset, which the synchronizer
+       places before the release, and it is read only for a launched
+       candidate, whose launch loads it. A reset released in test mode between
+       two edges, then an edge with ``scan_en`` at 1, outside every specified
+       mode, shows it in the RTL. The command's proof stops undecided.
 
 2 The command's analysis
 ========================
@@ -206,10 +209,116 @@ returns. Whether a test could catch the mutant in the specified use is
 answered by the first proof: none can. The four targets are part of
 revision 2.1's own checks (``make own-checks-2-1``) and of CI.
 
-6 Not done
+6 Scheduler candidate_bank proof
+================================
+
+Mutant 103 takes the reset off ``u_decoder.u_sched.candidate_bank``
+(``tests/mutants/candidate_bank/candidate_bank_no_reset.patch``, the form
+that the mutation check's netlist gives it). The register stays behind the
+launch gate and takes ``walk_bank`` at every edge that the gate passes. It
+holds the soft-bit bank of the candidate in flight, which the branch metric
+unit reads as ``read_bank`` and the snapshot uses to pick the bank's IDs,
+sequence number and unit count. The proofs below use SymbiYosys on a miter
+of two copies of the scheduler and the branch metric unit, the only reader
+of ``read_bank``, one with the mutant, sharing every input. Each copy takes
+its reset from its own core reset synchronizer. The clock gates are
+modelled as latch gates, the reset pin is low in the first step, and the
+power-up values of the two copies are free and independent.
+
+The following table gives the four targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 20 14
+
+   * - Target
+     - Claim
+     - Engine, result
+     - Time
+   * - ``mutant-candidate-bank``
+     - With ``test_mode`` and ``scan_en`` at 0, every output of the pair
+       matches in every step, and ``read_bank`` matches while the
+       synchronized reset is high
+     - k-induction (yices), depth 4, PASS
+     - 38 s
+   * - ``mutant-candidate-bank-fault``
+     - The same outputs on a copy whose ``candidate_bank`` follows
+       ``walk_bank`` on the free clock
+     - PDR, fails at step 10 or 12
+     - 19 s
+   * - ``mutant-candidate-bank-others``
+     - The same claim with ``scan_en`` free, then every output of the pair
+       with ``test_mode`` free and ``scan_en`` at 0
+     - k-induction (yices), depth 4, PASS twice
+     - 62 s
+   * - ``mutant-candidate-bank-trace``
+     - With both free, a reset released in test mode between two edges
+       after a bank-1 candidate, then an edge with ``scan_en`` at 1,
+       parts ``id_value``
+     - bounded (yices), trace at step 7
+     - 5 s
+
+The outputs of the pair are all that the rest of the block reads from the
+scheduler and the branch metric unit, so when they match, no output of the
+block can differ. The specified use is that of the AMBD Interface
+Specification, sections 2.2 and 7.1: the core reset passes the
+synchronizer, because ``test_mode`` is 0 outside scan test, and
+``scan_en`` is 0. The proof assumes nothing more. The clock, the reset pin
+and every data input are free in every step, so the claim also covers a
+clock that stops during a reset and a reset pin that falls and rises
+between two edges.
+
+The proof holds through asserted invariants, none assumed. The two copies'
+registers other than ``candidate_bank``, their synchronizers and, once the
+clock has been low, their gate latches are equal. The two
+``candidate_bank`` registers match while ``front_active`` is 1, because
+every reader of the register waits for ``front_active``, which rises only
+at a launch edge, and that edge loads the register in both copies. They
+also match while the synchronizer's first flop is 1. That flop rises at an
+edge at which the synchronized reset is still low, the launch gate is open
+in reset and ``walk_bank`` is held at 0, so the mutant's register is 0
+again before the domain leaves reset. The synchronizer releases the domain
+only at the second edge after the pin rises, so every reset that the
+scheduler sees contains such an edge, whether or not the clock ran while
+the pin was low. Only ``read_bank`` differs, from the start of a reset to
+its first edge, and nothing reads it then. A bounded run must find a reset
+that parts the two registers after a bank-1 candidate has been launched,
+followed by a soft-bit read (step 17), so the proof covers states in which
+the mutant's register differs.
+
+Each of the two conditions can be dropped alone. With ``scan_en`` free the
+register still rejoins at the first edge of every reset. With
+``test_mode`` free a reset can end without an edge in it, and the mutant
+then keeps a stale bank after the release, but with ``scan_en`` at 0 the
+snapshot and read gates stay shut until the next launch, which loads the
+register first. The reason given in section 1 holds, and with ``scan_en``
+at 0 its second half alone is enough. With both conditions dropped, the
+open gates take the stale bank. The trace releases
+the reset in test mode between two edges after a bank-1 candidate, and the
+next edge, with ``scan_en`` at 1, loads ``id_value`` from bank 1 in the
+mutant and from bank 0 in the reference (``sbuf_rd_bank`` also parts, with
+``sbuf_rd_en`` at 0). That sequence lies outside every specified mode. The
+tester holds both resets at 1 in test mode (AMBD Design Specification,
+section 8.2), and in the netlist ``scan_en`` at 1 selects the flops' scan
+inputs.
+
+The fault target moves ``candidate_bank`` onto the free clock beside
+``walk_bank`` (``candidate_bank_free_clock.patch``). The last candidate of
+a subframe toggles ``walk_bank`` at its launch, so its later reads go to
+the other bank, and PDR finds the outputs parting (at step 10 and at step
+12 in two runs, ``sbuf_rd_bank`` in the first). The
+invariants are left out of that run, since any other copy breaks them
+first. With them, the k-induction stops undecided on the fault. The four
+targets are part of the own checks of revision 2.1 and of the grade.
+
+7 Not done
 ==========
 
 The command's own proofs were not run with a longer limit, and no
 replacement mutants were drawn. The limits seen in R22 and R23 (20 s and
 17 s of CPU whatever ``patience`` says) stand as an observation; they no
 longer decide the release, since the bar is met without the three.
+The candidate_bank proof runs on the RTL with a patch that gives the
+mutation, which was compared with the mutation check's netlist by reading
+only. That no output of the block parts when the pair's outputs match rests
+on reading the decoder's RTL, not on a proof of the whole block.

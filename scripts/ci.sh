@@ -67,7 +67,8 @@ layout_125() {
 proofs() {
   step layout "proved stand-ins for revision 2.1's surviving mutants" \
     make mutant-skid mutant-skid-fault mutant-read-last mutant-read-last-fault \
-      mutant-read-last-others mutant-read-last-trace "${STAND_IN_VARS[@]}"
+      mutant-read-last-others mutant-read-last-trace mutant-candidate-bank mutant-candidate-bank-fault \
+      mutant-candidate-bank-others mutant-candidate-bank-trace "${STAND_IN_VARS[@]}"
 }
 
 # The proofs run on one thread each, so they follow the two layouts in this
