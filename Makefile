@@ -144,8 +144,10 @@ own-checks-2-1: $(REV_STAMP)
 own-checks-release:
 	$(MAKE) --no-print-directory own-checks-set OWN_CHECKS="$(RELEASE_CHECKS)"
 
-# The four sets run side by side, each printing its output when it ends
-own-checks:
+# The four sets run side by side, each printing its output when it ends.
+# Revision 2.1's copy is written first, so that no other goal of the same
+# call patches it while two of the sets read it.
+own-checks: $(REV_STAMP)
 	$(MAKE) --no-print-directory -k -j4 -O own-checks-2-0 own-checks-2-1 own-checks-125 own-checks-release
 
 # ---------------------------------------------------------------------------

@@ -28,25 +28,31 @@ GRADE_FLOW_VARS = FLOW_WORK=$(GRADE_DIR)/flow FLOW_OUT=$(GRADE_DIR) FLOW_NETLIST
                   FLOW_SDC=$(GRADE_FLOW_SDC) FLOW_CONFIG=$(GRADE_CONFIG) SDC_PREFIX=$(GRADE_SDC) \
                   ECO_ROUNDS=2 ECO_DESIGN_MARGIN=10 CLOCK_SKEW_GATE_SLACK=2.0
 
+# Each target below reaches the grade's stages through a make of its own,
+# which knows nothing of the others in the same call. Two of them side by
+# side under -j would build the same stamps and stages at once, so each holds
+# the lock of the grade's folder while its make runs.
+GRADE_LOCK = flock $(GRADE_DIR)/flow.lock
+
 .PHONY: floorplan-125 place-125 cts-125 route-125 final-125 final-timing-125
 
 floorplan-125: $(GRADE_NET) $(GRADE_FLOW_SDC)
-	$(MAKE) --no-print-directory floorplan $(GRADE_FLOW_VARS)
+	$(GRADE_LOCK) $(MAKE) --no-print-directory floorplan $(GRADE_FLOW_VARS)
 
 place-125: $(GRADE_NET) $(GRADE_FLOW_SDC)
-	$(MAKE) --no-print-directory place $(GRADE_FLOW_VARS)
+	$(GRADE_LOCK) $(MAKE) --no-print-directory place $(GRADE_FLOW_VARS)
 
 cts-125: $(GRADE_NET) $(GRADE_FLOW_SDC)
-	$(MAKE) --no-print-directory cts $(GRADE_FLOW_VARS)
+	$(GRADE_LOCK) $(MAKE) --no-print-directory cts $(GRADE_FLOW_VARS)
 
 route-125: $(GRADE_NET) $(GRADE_FLOW_SDC)
-	$(MAKE) --no-print-directory route $(GRADE_FLOW_VARS)
+	$(GRADE_LOCK) $(MAKE) --no-print-directory route $(GRADE_FLOW_VARS)
 
 final-125: $(GRADE_NET) $(GRADE_FLOW_SDC)
-	$(MAKE) --no-print-directory final $(GRADE_FLOW_VARS)
+	$(GRADE_LOCK) $(MAKE) --no-print-directory final $(GRADE_FLOW_VARS)
 
 final-timing-125: final-125
-	$(MAKE) --no-print-directory final-timing $(GRADE_FLOW_VARS)
+	$(GRADE_LOCK) $(MAKE) --no-print-directory final-timing $(GRADE_FLOW_VARS)
 
 # ---------------------------------------------------------------------------
 # Function and early checks of the grade
@@ -69,10 +75,10 @@ place-checks-125: place-125
 	$(SIGNOFF_125) -D layout=$(GRADE_DIR)/place/ambd.def --only placement,macros,grid --out $(BUILD)/signoff/place_125
 
 check-floorplan-125: place-125
-	$(MAKE) --no-print-directory check-floorplan $(GRADE_FLOW_VARS)
+	$(GRADE_LOCK) $(MAKE) --no-print-directory check-floorplan $(GRADE_FLOW_VARS)
 
 check-floorplan-fault-125: place-125
-	$(MAKE) --no-print-directory check-floorplan-fault $(GRADE_FLOW_VARS)
+	$(GRADE_LOCK) $(MAKE) --no-print-directory check-floorplan-fault $(GRADE_FLOW_VARS)
 
 # ---------------------------------------------------------------------------
 # Worst path of each class and each SRAM's launch
