@@ -31,7 +31,10 @@ include flow/timing.mk
 # The stock flow would rerun every stage on each call, since a given netlist
 # never gets its synthesis checkpoint. Each stage is therefore called by its
 # do- target, and the stamps here decide what is stale.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The do- targets of one call, and the steps that each of them calls, carry
+# no order among themselves, so every call leaves the job server (-j1) to
+# run them one after another as listed.
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
        WORK_HOME=$(abspath $(FLOW_WORK)) \
        FLOORPLAN_MK=$(abspath $(FLOW_WORK))/floorplan.mk \
