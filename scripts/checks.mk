@@ -27,19 +27,15 @@ OWN_CHECKS ?= $(LAYOUT_CHECKS)
 # a grade names its own
 SDC_PREFIX ?= constraints/ambd_
 
-# The X and idle benches set the core period in a localparam, which no option
-# of the simulator reaches. A grade with another period gives it here, and
-# its checks simulate a copy of each bench with that period written in.
-BENCH_CORE_PERIOD ?=
-BENCH_COPIES       = $(CHECK_SCRATCH)/benches
+# Core period of the X and idle benches, passed to the simulator as a
+# parameter of each bench. A grade with another period gives it here.
+BENCH_CORE_PERIOD ?= 8.70
 
-bench_file = $(if $(BENCH_CORE_PERIOD),$(BENCH_COPIES)/$(notdir $(1)),$(1))
-bench_copy = $(if $(BENCH_CORE_PERIOD),mkdir -p $(BENCH_COPIES) && \
-  sed 's/^\( *localparam real CORE_PERIOD_NS *= *\)8\.70;/\1$(BENCH_CORE_PERIOD);/' $(1) \
-    > $(call bench_file,$(1)).part && \
-  mv -f $(call bench_file,$(1)).part $(call bench_file,$(1)) && \
-  grep -qF 'localparam real CORE_PERIOD_NS = $(BENCH_CORE_PERIOD);' $(call bench_file,$(1)) \
-  || { echo "$(1): no copy at a core period of $(BENCH_CORE_PERIOD) ns"; exit 1; })
+# Each bench prints the period of its core clock as it ran, which must be
+# the one asked for
+BENCH_PERIOD_LINE = CORE PERIOD $(shell printf '%.3f' $(BENCH_CORE_PERIOD)) ns
+bench_period = grep -qx '$(BENCH_PERIOD_LINE)' $(1) || { grep '^CORE PERIOD' $(1); \
+  echo "$(1): the bench did not run at the core period asked for, $(BENCH_CORE_PERIOD) ns"; exit 1; }
 
 .PHONY: check-tm2 check-tm2-fault reset-tree reset-tree-fault sram-branch sram-branch-fault own-checks-set \
         mutants-left mutant-skid mutant-skid-fault mutant-gates mutant-gates-fault gds-layers gds-layers-fault \

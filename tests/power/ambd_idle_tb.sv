@@ -4,9 +4,10 @@
 
 `timescale 1ns / 1ps
 
-module ambd_idle_tb;
+module ambd_idle_tb #(
+  parameter real CORE_PERIOD_NS = 8.70
+);
 
-  localparam real CORE_PERIOD_NS = 8.70;
   localparam real APB_PERIOD_NS  = 20.0;
   localparam real SKEW_NS        = 1.0;
 
@@ -81,6 +82,15 @@ module ambd_idle_tb;
   );
 
   always #(CORE_PERIOD_NS / 2) clk_core = ~clk_core;
+
+  // The make recipe compares this period with the one that it passed
+  initial begin
+    realtime first_rise;
+    @(posedge clk_core);
+    first_rise = $realtime;
+    @(posedge clk_core);
+    $display("CORE PERIOD %0.3f ns", $realtime - first_rise);
+  end
 
   // The APB clock starts off the core clock's edges to keep the two apart.
   initial begin

@@ -4,9 +4,10 @@
 
 `timescale 1ns / 1ps
 
-module ambd_xprop_tb;
+module ambd_xprop_tb #(
+  parameter real CORE_PERIOD_NS = 8.70
+);
 
-  localparam real CORE_PERIOD_NS = 8.70;
   localparam real APB_PERIOD_NS  = 20.0;
 
   // Release lies off both clocks' edges. The window opens five APB periods
@@ -68,6 +69,15 @@ module ambd_xprop_tb;
 
   always #(CORE_PERIOD_NS / 2) clk_core = ~clk_core;
   always #(APB_PERIOD_NS / 2)  clk_apb  = ~clk_apb;
+
+  // The make recipe compares this period with the one that it passed
+  initial begin
+    realtime first_rise;
+    @(posedge clk_core);
+    first_rise = $realtime;
+    @(posedge clk_core);
+    $display("CORE PERIOD %0.3f ns", $realtime - first_rise);
+  end
 
   // =========================================================================
   // Watch
