@@ -38,8 +38,10 @@ MUTANT_SIMULATOR = poppy sim -nospecify --timescale 1ns/1ps +define+FUNCTIONAL -
                    -v $(CELL_MODELS)/sg13g2_stdcell.v -v $(CELL_MODELS)/sg13g2_udp.v
 MUTANT_ASSERTION = ^ERROR: (\S+\.sv):(\d+): \[ProcAssertFail\]
 
-XPROP_SOURCE = tests/xprop/ambd_xprop_tb.sv
-XPROP_BENCH  = $(call bench_file,$(XPROP_SOURCE))
+XPROP_BENCH = tests/xprop/ambd_xprop_tb.sv
+
+# The X and idle benches take their core period as a parameter of the top
+BENCH_PERIOD_OPTION = -G CORE_PERIOD_NS=$(BENCH_CORE_PERIOD)
 
 .PHONY: check-scan check-scan-fault check-xprop check-xprop-fault
 
@@ -78,13 +80,14 @@ check-scan-fault: $(LAYOUT_IF_MISSING)
 
 check-xprop: $(LAYOUT_IF_MISSING)
 	@mkdir -p $(CHECK_DIR)/xprop $(CHECK_SCRATCH)
-	$(call bench_copy,$(XPROP_SOURCE))
-	$(POPPY_SIM) --top ambd_xprop_tb $(XPROP_BENCH) $(CHECK_NETLIST) $(SIM_MODELS) \
+	$(POPPY_SIM) --top ambd_xprop_tb $(BENCH_PERIOD_OPTION) $(XPROP_BENCH) $(CHECK_NETLIST) $(SIM_MODELS) \
 	  2>&1 | tee $(CHECK_DIR)/xprop/netlist.log; test $${PIPESTATUS[0]} -eq 0
 	@grep -q '^XPROP PASS' $(CHECK_DIR)/xprop/netlist.log
-	$(POPPY_SIM) --top ambd_xprop_tb $(XPROP_BENCH) $(RTL_FILES) $(SIM_MODELS) \
+	@$(call bench_period,$(CHECK_DIR)/xprop/netlist.log)
+	$(POPPY_SIM) --top ambd_xprop_tb $(BENCH_PERIOD_OPTION) $(XPROP_BENCH) $(RTL_FILES) $(SIM_MODELS) \
 	  2>&1 | tee $(CHECK_DIR)/xprop/rtl.log; test $${PIPESTATUS[0]} -eq 0
 	@grep -q '^XPROP PASS' $(CHECK_DIR)/xprop/rtl.log
+	@$(call bench_period,$(CHECK_DIR)/xprop/rtl.log)
 
 # A copy of the netlist whose apb_pslverr flop never resets, behind a clock
 # gate held shut, must fail. The gate is open in reset in the design, so
@@ -93,8 +96,7 @@ check-xprop-fault: $(LAYOUT_IF_MISSING)
 	@mkdir -p $(CHECK_DIR)/xprop $(CHECK_SCRATCH)
 	python3 scripts/netlist_fault.py --netlist $(CHECK_NETLIST) --out $(CHECK_SCRATCH)/xprop_fault.v \
 	  tie-reset --port apb_pslverr --shut-gate
-	$(call bench_copy,$(XPROP_SOURCE))
-	@if $(POPPY_SIM) --top ambd_xprop_tb $(XPROP_BENCH) $(CHECK_SCRATCH)/xprop_fault.v \
+	@if $(POPPY_SIM) --top ambd_xprop_tb $(BENCH_PERIOD_OPTION) $(XPROP_BENCH) $(CHECK_SCRATCH)/xprop_fault.v \
 	    $(SIM_MODELS) > $(CHECK_DIR)/xprop/fault.log 2>&1; then \
 	  echo "check-xprop-fault: the unreset flop passed the check"; exit 1; \
 	elif ! grep -q 'XPROP FAIL' $(CHECK_DIR)/xprop/fault.log; then \
@@ -104,3 +106,4 @@ check-xprop-fault: $(LAYOUT_IF_MISSING)
 	  grep -E ' ns: |X or Z seen|XPROP FAIL' $(CHECK_DIR)/xprop/fault.log; \
 	  echo "check-xprop-fault: the unreset flop failed the check, as it must"; \
 	fi
+	@$(call bench_period,$(CHECK_DIR)/xprop/fault.log)
