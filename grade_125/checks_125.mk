@@ -33,4 +33,49 @@ GRADE_CHECK_VARS = LAYOUT_DIR=$(GRADE_LAYOUT) FINAL_DEF=$(GRADE_LAYOUT)/ambd.def
 .PHONY: own-checks-125
 
 own-checks-125: $(REV_STAMP)
-	$(MAKE) --no-print-directory own-checks-set OWN_CHECKS="$(LAYOUT_CHECKS) $(READ_LAST_CHECKS) $(CANDIDATE_BANK_CHECKS)" $(GRADE_CHECK_VARS)
+	$(MAKE) --no-print-directory own-checks-set OWN_CHECKS="$(GRADE_OWN_CHECKS)" $(GRADE_CHECK_VARS)
+
+# ---------------------------------------------------------------------------
+# SRAM clock trunk
+# ---------------------------------------------------------------------------
+
+# The grade's SRAMs hang on a trunk of their own, so the capture-gate levels
+# of sram-branch do not apply to it. Each SRAM must be clocked from its own
+# leaf, through trunk cells alone from the port, and lead its capture
+# registers: the soft-bit SRAMs by 0.65 ns, 0.05 ns under the far group's
+# least lead of run R50, the rest by no less than nothing (AMBD Design
+# Specification, section 14.3).
+TRUNK_CHECK_DIR = $(GRADE_DIR)/checks/trunk
+trunk_check = LIB_FILES="$(CORNER_LIBS_slow)" LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$(GRADE_LAYOUT)/ambd.def \
+  SPEF_FILE=$(GRADE_DIR)/timing/ambd_slow.spef MODE_SDC=$(GRADE_SDC)func.sdc CLOCK_PORT=clk_core \
+  LEAD_MIN=0.0 LEAD_MIN_SOFTBIT=0.65 REPORT_FILE=$(1) $(2) \
+  openroad -no_init -exit scripts/sram_trunk_check.tcl > $(1:.txt=.log) 2>&1
+
+GRADE_OWN_CHECKS = $(filter-out sram-branch sram-branch-fault,$(LAYOUT_CHECKS)) sram-trunk sram-trunk-fault \
+                   $(READ_LAST_CHECKS) $(CANDIDATE_BANK_CHECKS)
+
+.PHONY: sram-trunk sram-trunk-fault
+
+sram-trunk:
+	@mkdir -p $(TRUNK_CHECK_DIR)
+	@rm -f $(TRUNK_CHECK_DIR)/trunk.txt
+	@$(call trunk_check,$(TRUNK_CHECK_DIR)/trunk.txt); status=$$?; \
+	if [ ! -s $(TRUNK_CHECK_DIR)/trunk.txt ]; then \
+	  tail -5 $(TRUNK_CHECK_DIR)/trunk.log; echo "sram-trunk: no figures"; exit 1; \
+	fi; \
+	cat $(TRUNK_CHECK_DIR)/trunk.txt; \
+	test $$status -eq 0 && grep -q '^sram-trunk: PASS' $(TRUNK_CHECK_DIR)/trunk.txt
+
+# The same layout with soft-bit SRAM 0's memory-test clock pin on a
+# register's clock net must fail
+sram-trunk-fault:
+	@mkdir -p $(TRUNK_CHECK_DIR)
+	@rm -f $(TRUNK_CHECK_DIR)/fault.txt
+	@if $(call trunk_check,$(TRUNK_CHECK_DIR)/fault.txt,FAULT_SRAM=u_softbuf.u_sram0.u_macro); then \
+	  cat $(TRUNK_CHECK_DIR)/fault.txt; echo "sram-trunk-fault: the moved pin passed the check"; exit 1; \
+	elif ! grep -q 'u_softbuf.u_sram0.u_macro has its clock pins on 2 nets' $(TRUNK_CHECK_DIR)/fault.txt 2>/dev/null; then \
+	  tail -5 $(TRUNK_CHECK_DIR)/fault.log; echo "sram-trunk-fault: the check stopped before measuring"; exit 1; \
+	else \
+	  grep FAIL $(TRUNK_CHECK_DIR)/fault.txt; \
+	  echo "sram-trunk-fault: the moved pin failed the check, as it must"; \
+	fi
