@@ -446,3 +446,74 @@ with its fix and the test or run that covers it.
      - Sign-off goals check of the grade. In R47 hold, power and cell
        area meet theirs, and the clock spread (0.173 ns) is open in
        ``signoff/pending``
+
+125 MHz grade, SRAM clock trunk
+===============================
+
+The clock tree of release 3.1 (AMBD Design Specification, section 14.3)
+was reviewed against the requirements, the grade's limits and goals, and
+the flow scripts that build it, on the layouts of runs R49 and R50. The
+review found the trunk intact after routing, no SRAM on a port path, hold
+at every SRAM input of +0.184 ns or more at the fast corner, trunk slews
+of 0.197 ns at most and no antenna fault. The following table gives each
+finding, with its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TR-1
+     - The grade's own checks still ran ``sram-branch``, which wants each
+       capture gate to meet its SRAM's clock within three levels. On the
+       trunk a gate and its SRAM share only the port net, so 0 of 24
+       gates pass on R50 (levels 5 to 7), and ``make signoff`` and ``make
+       release`` would fail.
+     - High
+     - The grade runs ``sram-trunk`` in its place, with a fault target.
+       It fails where an SRAM's clock pins are not all on its own leaf,
+       where a trunk net clocks anything else, or where a lead falls under
+       its bound. Section 14.3 limits the three-level rule to releases 2.0
+       and 2.1.
+     - ``make sram-trunk`` and ``sram-trunk-fault`` in ``make
+       own-checks-125`` (R50, R55, R57)
+   * - TR-2
+     - The spread rests on the soft-bit reads staying above the routed
+       stage's setup floor of 0.60 ns, since the stage cannot move a
+       capture branch earlier past it. In R49 soft-bit SRAM 3's collar
+       registers came latest with a read of +0.553 ns, and the spread
+       stayed at 0.155 ns. R50's worst read is +0.624 ns, 24 ps over the
+       floor, and the leads move by up to 0.05 ns between the tree stage
+       and routing.
+     - Medium
+     - The soft-bit aim is 0.8 to 0.9 ns (R50 on). Section 14.3 states
+       the dependence and the margin of each layout. The leads are not set
+       again on extracted wires, and the trunk stays outside the routed
+       stage; that is left open as a weakness.
+     - ``make timing-classes`` (worst read and spread of each layout),
+       sign-off goals ``setup_slack_*`` and ``clock_skew_ns`` (R56)
+   * - TR-3
+     - Soft-bit SRAMs 4 to 7 cannot reach the 0.8 ns aim: the trunk to
+       them is 2.4 mm long, and they reach 0.70 to 0.78 ns routed. Every
+       layout logs four SRAMs short, so the count no longer tells a broken
+       layout from a normal one.
+     - Low
+     - Section 14.3 gives that group an aim of at least 0.70 ns with its
+       read slack, and ``sram-trunk`` bounds every soft-bit lead at
+       0.65 ns.
+     - Flow log of the tree stage, ``make sram-trunk`` (R55)
+   * - TR-4
+     - Section 14.3 numbered the steps of section 8.4.3 wrongly (step 5
+       for the balancing of gated branches, which is step 4), the script's
+       comment used a third numbering, and section 14 and GR-5 still said
+       that the setup margin of 0.50 ns was left out while the goals now
+       hold it.
+     - Low
+     - Step numbers and the comment corrected, section 14 lists the
+       setup margin among the grade's goals, and GR-5 is superseded for
+       release 3.1 by ``signoff/ambd_125.toml``.
+     - Read in the committed text

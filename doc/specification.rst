@@ -2490,8 +2490,8 @@ keeps the outline, the pins, the twelve SRAMs and the supply taps. Only
 synthesis and layout are its own, and it is judged by the sign-off level
 ``ambd_125`` (``signoff/ambd_125.toml``). Its limits differ from the
 block's in the core period and a goal on the subframe time, and its
-configuration keeps revision 2.0's goals that do not depend on the period
-(hold, power, cell area and clock spread). Its constraints are
+configuration keeps revision 2.0's goals: hold, power, cell area, clock
+spread and, from release 3.1, the setup margin of 0.50 ns. Its constraints are
 ``constraints/ambd_125_func.sdc``, ``ambd_125_shift.sdc``,
 ``ambd_125_mbist.sdc`` and ``ambd_125_flow.sdc``, its flow settings
 ``flow/config_125.mk``, and it is built in ``build/ambd_125``.
@@ -2649,12 +2649,13 @@ The tree is built in four parts:
    undriven net (``flow/sram_park.tcl``). A trunk laid before the builder
    ran was buffered again by it, with the SRAM pins on its register
    tree, in a trial at the tree stage.
-2. The tree builder builds the register tree, and step 5 of section 8.4.3
+2. The tree builder builds the register tree, and step 4 of section 8.4.3
    balances every gate, the capture gates and collars included, against
-   the free registers. Steps 1 to 4 and the SRAM step of release
-   3.0, which move SRAMs and gates on the register tree, are left out. A
-   gate on a tree buffer weaker than ``sg13g2_buf_4`` takes that size for
-   the buffer.
+   the free registers. Steps 1 to 3 and 5 and the SRAM step of release 3.0,
+   which move SRAMs and gates on the register tree, are left out, and the
+   rule of steps 1 and 2 that a capture gate meets its SRAM's clock within
+   three levels applies to releases 2.0 and 2.1 only. A gate on a tree
+   buffer weaker than ``sg13g2_buf_4`` takes that size for the buffer.
 3. The trunk is laid (``flow/sram_trunk.tcl``). A ``sg13g2_buf_16`` root
    stands beside the port. SRAMs whose clock pins lie within 500 um of
    each other form a group (survivor SRAM 0, survivor SRAM 1, the FIFO
@@ -2664,8 +2665,10 @@ The tree is built in four parts:
    buffer for each SRAM, which drives all the SRAM's clock pins, so that
    the functional and memory-test pins never part (GR-3).
 4. Each SRAM's lead over the mean arrival at its capture registers is set
-   on its leaf after the gates are balanced: 0.8 to 0.9 ns for the soft-bit
-   SRAMs and 0.3 to 0.4 ns for the survivor and FIFO SRAMs. A leaf that
+   on its leaf after the gates are balanced: 0.8 to 0.9 ns for soft-bit
+   SRAMs 0 to 3, at least 0.70 ns for soft-bit SRAMs 4 to 7, which the
+   trunk cannot reach sooner (below), and 0.3 to 0.4 ns for the survivor
+   and FIFO SRAMs. A leaf that
    comes too early gets delay cells ahead of it, one that comes too late
    takes the size that makes it earliest, and the log gives each lead.
 
@@ -2673,7 +2676,10 @@ The repeater spacing was chosen at the tree stage. With 250, 320, 400, 500
 and 600 um the far group (soft-bit SRAMs 4 to 7, 2.4 mm of path) reached
 leads of at most 0.21, 0.37, 0.54, 0.62 and 0.66 ns. With 800 um it
 reached 0.69 to 0.73 ns with ``sg13g2_buf_8`` leaves, and the slew at the
-repeater inputs stayed under 0.27 ns. That group stays short of the aim.
+repeater inputs stayed under 0.27 ns. A first repeater 40 um from the root
+made that group later still (0.65 to 0.69 ns). Its reads keep +0.62 to
++0.98 ns with these leads (R50), and the log counts its four SRAMs among
+those short of the 0.8 ns aim.
 
 The read paths lose common-path credit. Sign-off derates cell and net
 delays by 5% early and late, so the credit on a path is a tenth of the
@@ -2681,9 +2687,17 @@ clock path that launch and capture share. In R46 the soft-bit reads shared
 four or five buffers with their captures and were credited 0.09 to 0.14 ns,
 the survivor and FIFO reads 0.10 to 0.12 ns. On the trunk they share only
 the port, and ``make timing-classes`` gives no credit on any read path (run
-R49). The soft-bit aim is therefore 0.1 ns above the 0.7 ns of section
-14.2. The input paths lose the same credit and the lead, and keep over
-+1.3 ns (R49).
+R49, R50). The soft-bit aim is therefore 0.1 ns above the 0.7 ns of
+section 14.2. The input paths lose the same credit and the lead, and keep
+over +1.5 ns (R50).
+
+Step 6 keeps each register's setup slack above 0.60 ns or its own, so a
+capture branch of an SRAM whose read has less than 0.60 ns cannot be made
+earlier, and the spread then rests on it. In R49, with the soft-bit aim
+at 0.7 ns, soft-bit SRAM 3's collar registers came latest with a read of
++0.553 ns, and the spread stayed at 0.155 ns. With 0.8 ns (R50) the worst
+read is +0.624 ns and the spread 0.121 ns. The leads are set once, on
+estimated wires, and moved by up to 0.05 ns after routing in R50.
 
 Step 6, the narrowing of the register clock spread on the routed layout,
 runs twice (``ECO_ROUNDS = 2``) with a setup floor of 0.60 ns, as in
@@ -2694,9 +2708,27 @@ and from 0.145 to 0.161 ns in the second round of R41. The widest of
 these, 0.052 ns, is the allowance, so the spread must come to 0.098 ns or
 less before routing for 0.15 ns after it. The step's aim of 0.12 ns is
 kept, since the second round measures again on the first round's wires and
-its own routing widened by 0.016 ns (R41) and 0.001 ns (R49). Where a late
-register's gate has at least 2.0 ns of enable slack, the step may size the
-buffer above that gate (``CLOCK_SKEW_GATE_SLACK``). The APB gates' enables
+its own routing widened by 0.016 ns (R41) and 0.001 ns (R49).
+
+A fix round follows on the second round's routed and extracted wires
+(``ECO_FIX = 1``). It neither balances nor recovers power. It repairs slew
+and load with 20% of each limit in hand, where the rounds before keep 10%,
+since a capture register's output came 9% over the load limit in R51. It
+moves the leaf buffer of any register whose clock slew is over 0.17 ns at
+the slow corner (``ECO_FIX_CLOCK_SLEW``) to the middle of the leaf's
+registers, or the nearest point off the SRAMs in a tile with room, and it
+repairs hold. In R51 soft-bit collar 0's fail flag sat 249 um from its leaf
+buffer, which its other registers held beyond SRAM 2. Its routed clock
+slew was 0.197 ns at the slow corner and 158.6 ps at the typical one,
+where sign-off's limit is 150 ps, while the estimates at the tree stage
+gave no register over 0.10 ns. Moving such leaves at the tree stage (R55)
+moved 26 leaves and left a memory-test path at +0.270 ns, and moving the
+one leaf before the second round's balance (R56) left soft-bit SRAM 3's
+read at +0.439 ns: in both the repairs that followed changed. The two
+rounds are therefore kept as in R50, and the fix round changes only what
+it must.
+Where a late register's gate has at least 2.0 ns of enable slack, the step
+may size the buffer above that gate (``CLOCK_SKEW_GATE_SLACK``). The APB gates' enables
 have a 20 ns period, and in R47 the latest APB registers sat behind the
 gate of ID 2 on a ``sg13g2_buf_1`` leaf that the step could not touch.
 
@@ -2707,6 +2739,14 @@ and on the routed layout by ``make timing-classes``. The estimates before
 routing read the gated branches differently from extraction, so they are
 compared with the same figures of R46 (0.581 ns on ``clk_core`` and
 0.505 ns on ``clk_apb`` at the tree stage), not with the goal.
+
+The grade's own check ``make sram-trunk`` reads the routed layout and fails
+where an SRAM's clock pins are not all on its own trunk leaf, where a net
+between a leaf and the port clocks anything but trunk cells, or where an
+SRAM leads the capture register of its worst read by less than nothing,
+or a soft-bit SRAM by less than 0.65 ns. ``make sram-trunk-fault`` moves
+soft-bit SRAM 0's memory-test clock pin onto a register's clock net and
+must fail.
 
 Each SRAM's capture registers and collar sit at its data pins, as section
 7 gives, and the best-4 compare beside the ACS array, as section 9.4

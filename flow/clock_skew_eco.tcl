@@ -281,9 +281,9 @@ proc skew_on_macro {x y} {
 }
 
 # Where a delay cell ahead of the cell would go, or "" if no tile has room
-proc skew_spot {cell_name {away {}} {inset 1}} {
+proc skew_spot {cell_name {away {}} {inset 1} {point {}}} {
   set inst [$::skew_block findInst $cell_name]
-  lassign [skew_centre $inst] x y
+  lassign [expr {[llength $point] ? $point : [skew_centre $inst]}] x y
   lassign [skew_tile_key $x $y] column row
   set die [$::skew_block getDieArea]
   set core [$::skew_block getCoreArea]
@@ -418,10 +418,60 @@ proc skew_cost_early {cell_name values low high out_low out_high} {
 }
 
 # ---------------------------------------------------------------------------
+# Clock slew at the registers
+# ---------------------------------------------------------------------------
+
+# With CLOCK_PIN_SLEW set, the leaf buffer of a register whose clock slew at
+# the slow corner is over it moves to the middle of the leaf's registers,
+# or the nearest point off the SRAMs in a tile with room. In run R51 a
+# collar's fail flag sat 249 um from its leaf, which its other registers
+# held beyond an SRAM, and its clock slew of 0.197 ns at the slow corner
+# broke sign-off's limit of 150 ps at the typical one. The wires of a moved
+# leaf are extracted again only after they are routed, so a grade moves
+# leaves in a fix round of its own (ECO_FIX_ROUND), which leaves out the
+# balancing below.
+set skew_moved {}
+if {[info exists ::env(CLOCK_PIN_SLEW)] && $::env(CLOCK_PIN_SLEW) ne ""} {
+  foreach pin [all_registers -clock_pins] {
+    set instance [get_property $pin instance]
+    if {[get_property $instance is_memory] || [get_property $instance is_clock_gate]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= $::env(CLOCK_PIN_SLEW)} continue
+    set leaf [skew_driver $pin]
+    if {$leaf eq "" || ![skew_repeater $leaf] || [get_full_name $leaf] in $skew_moved} continue
+    set xs {}
+    set ys {}
+    foreach load [skew_loads [get_nets -of_objects [skew_out $leaf]]] {
+      lassign [skew_centre [$skew_block findInst [get_full_name [get_property $load instance]]]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set point [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+    set spot [skew_spot [get_full_name $leaf] {} 1 $point]
+    if {$spot eq ""} {
+      puts "clock_skew_eco: no tile has room for [get_full_name $leaf] among its registers"
+      continue
+    }
+    set inst [$skew_block findInst [get_full_name $leaf]]
+    dict incr skew_tiles [skew_tile_key {*}[skew_centre $inst]] -1
+    $inst setPlacementStatus PLACED
+    $inst setLocation [lindex $spot 0] [lindex $spot 1]
+    dict incr skew_tiles [lindex $spot 2]
+    lappend skew_moved [get_full_name $leaf]
+    puts [format "clock_skew_eco: %s moves to (%.1f, %.1f) among its %d registers, for %s at %.3f ns of clock slew" \
+            [get_full_name $leaf] [expr {[lindex $spot 0] / double([$skew_block getDbUnitsPerMicron])}] \
+            [expr {[lindex $spot 1] / double([$skew_block getDbUnitsPerMicron])}] [llength $xs] [get_full_name $pin] $slew]
+  }
+  puts "clock_skew_eco: [llength $skew_moved] leaf buffers moved for the clock slew at their registers"
+}
+
+# ---------------------------------------------------------------------------
 # Each clock in turn
 # ---------------------------------------------------------------------------
 
-foreach skew_clock [lmap clock [all_clocks] { get_name $clock }] {
+set skew_clocks [expr {[info exists ::env(ECO_FIX_ROUND)] ? {} : [lmap clock [all_clocks] { get_name $clock }]}]
+foreach skew_clock $skew_clocks {
   # Registers of the clock, without SRAMs and clock gates
   set skew_sinks {}
   foreach pin [all_registers -clock_pins -clock $skew_clock] {
@@ -573,7 +623,7 @@ puts "clock_skew_eco: [llength $skew_resized] cells resized, [llength $skew_adde
 # SRAMs' outlines, for up to five rounds.
 set block [ord::get_db_block]
 set changed [dict create]
-foreach name [concat $skew_added $skew_resized] {
+foreach name [concat $skew_added $skew_resized $skew_moved] {
   set instance [$block findInst $name]
   if {$instance eq "NULL"} continue
   $instance setPlacementStatus PLACED

@@ -57,7 +57,10 @@ source $::env(AMBD_FLOW)/clock_skew_eco.tcl
 # resized cells are routed again below, which cost a sort path 0.17 ns with a
 # margin of 0.6 ns, and a best-4 path of the gated layout 0.15 ns with a
 # margin of 0.8 ns, so the margin is 1.0 ns.
-repair_timing -recover_power 100 -setup_margin 1.0 -match_cell_footprint -verbose
+# A grade's fix round (ECO_FIX_ROUND) leaves the sizes as they are
+if {![info exists ::env(ECO_FIX_ROUND)]} {
+  repair_timing -recover_power 100 -setup_margin 1.0 -match_cell_footprint -verbose
+}
 
 # A grade whose extracted wires leave a slew or a load over its Liberty
 # limit repairs it here, keeping ECO_DESIGN_MARGIN percent of each limit in

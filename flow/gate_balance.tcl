@@ -206,8 +206,9 @@ set memories [lmap cell [get_cells -hierarchical *] {
 }]
 
 # With an own SRAM trunk (sram_trunk.tcl) the SRAMs stay off the register
-# tree, so steps 1 to 4 and 6 are left out and each SRAM's lead is set on
-# the trunk at the end
+# tree, so the moves of gates and SRAMs before and after the balancing of
+# gated branches are left out, and each SRAM's lead is set on the trunk at
+# the end
 set trunk [expr {[info exists ::env(SRAM_TRUNK_STEP)] && $::env(SRAM_TRUNK_STEP) ne ""}]
 
 if {!$trunk} {

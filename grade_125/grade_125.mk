@@ -21,12 +21,22 @@ GRADE_FLOW_SDC := $(GRADE_DIR)/synth/ambd.sdc
 #   spread from 0.121 ns to 0.173 ns, where release 2.0's widened 0.12 to
 #   0.144, and a tighter aim of 0.09 ns reached only 0.130 ns before routing
 #   (R40). The second round narrows it again on the first round's wires.
-# - The stage repairs slew and load with 10% of each limit in hand: R39 left
+# - The stage repairs slew and load with 10% of each limit in hand. R39 left
 #   two pins 1.5% over the slew limit and two 3 to 4% over the capacitance
-#   limit.
+#   limit with none, and R50 one pin 9% over the capacitance limit with 10%,
+#   after the routing of its neighbours' changes.
+# - A fix round follows on the second round's routed wires: slew and load
+#   repair with 20% in hand, and the leaf buffer of any register whose clock
+#   slew is over 0.17 ns at the slow corner moves to the middle of its
+#   registers (sign-off's 150 ps at the typical corner was 0.186 ns at the
+#   slow corner on the pin that broke it in R51). It neither balances nor
+#   recovers power: moving leaves before the tree was balanced (R55) or
+#   before the second round's balance (R56) changed the repairs that
+#   followed and cost up to 0.35 ns of setup.
 GRADE_FLOW_VARS = FLOW_WORK=$(GRADE_DIR)/flow FLOW_OUT=$(GRADE_DIR) FLOW_NETLIST=$(GRADE_NET) \
                   FLOW_SDC=$(GRADE_FLOW_SDC) FLOW_CONFIG=$(GRADE_CONFIG) SDC_PREFIX=$(GRADE_SDC) \
-                  ECO_ROUNDS=2 ECO_DESIGN_MARGIN=10 CLOCK_SKEW_GATE_SLACK=2.0
+                  ECO_ROUNDS=2 ECO_DESIGN_MARGIN=10 CLOCK_SKEW_GATE_SLACK=2.0 \
+                  ECO_FIX=1 ECO_FIX_DESIGN_MARGIN=20 ECO_FIX_CLOCK_SLEW=0.17
 
 # Each target below reaches the grade's stages through a make of its own,
 # which knows nothing of the others in the same call. Two of them side by
