@@ -174,7 +174,43 @@ $(ECO_WORK)/repaired2.odb: $(ECO_WORK)/round1_slow.spef $(ECO_WORK)/round1_fast.
 	  $(LAYPNR) -threads $(ECO_THREADS) -exit flow/eco_hold.tcl > $(ECO_WORK)/eco_hold2.log 2>&1 \
 	  || { tail -20 $(ECO_WORK)/eco_hold2.log; exit 1; }
 
+# A grade may end with a fix round (ECO_FIX = 1) on the second round's
+# routed and extracted wires, with no balancing and no power recovery: the
+# leaf moves for the clock slew at registers (ECO_FIX_CLOCK_SLEW), slew and
+# load repair with ECO_FIX_DESIGN_MARGIN percent in hand, and hold repair
+ECO_FIX ?= 0
+ECO_FIX_DESIGN_MARGIN ?= $(ECO_DESIGN_MARGIN)
+ECO_FIX_CLOCK_SLEW    ?=
+
+ifeq ($(ECO_FIX),1)
+$(ECO_WORK)/round2.odb: $(ECO_WORK)/repaired2.odb flow/eco_route.tcl flow/fastroute.tcl
+	$(ECO_ENV) ODB_IN=$< ODB_OUT=$@ \
+	  $(LAYPNR) -threads $(ECO_THREADS) -exit flow/eco_route.tcl > $(ECO_WORK)/eco_route2.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/eco_route2.log; exit 1; }
+
+$(ECO_WORK)/round2.def: $(ECO_WORK)/round2.odb
+	ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(ECO_WORK)/round2_def.log
+
+$(ECO_WORK)/round2.spef: $(ECO_WORK)/round2.def flow/extract.tcl flow/timing.mk
+	LEF_FILES="$(FLOW_LEFS)" DEF_FILE=$< RCX_RULES=$(RCX_RULES) SPEF_FILE=$@ \
+	  $(OPENROAD) -threads $(ECO_THREADS) -exit flow/extract.tcl > $(ECO_WORK)/extract2.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/extract2.log; exit 1; }
+
+$(ECO_WORK)/round2_%.spef: $(ECO_WORK)/round2.spef
+	grep -q '^\*C_UNIT 1 PF$$' $<
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(CAP_SCALE_$*) PF/' $< > $@
+
+$(ECO_WORK)/repaired3.odb: $(ECO_WORK)/round2_slow.spef $(ECO_WORK)/round2_fast.spef flow/eco_hold.tcl
+	$(ECO_ENV) ECO_SECOND_ROUND=1 ECO_FIX_ROUND=1 ECO_DESIGN_MARGIN=$(ECO_FIX_DESIGN_MARGIN) \
+	  CLOCK_PIN_SLEW=$(ECO_FIX_CLOCK_SLEW) ODB_IN=$(ECO_WORK)/round2.odb SDC_IN=$(FLOW_RESULTS)/1_2_yosys.sdc ODB_OUT=$@ \
+	  SPEF_SLOW=$(ECO_WORK)/round2_slow.spef SPEF_FAST=$(ECO_WORK)/round2_fast.spef \
+	  $(LAYPNR) -threads $(ECO_THREADS) -exit flow/eco_hold.tcl > $(ECO_WORK)/eco_hold3.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/eco_hold3.log; exit 1; }
+
+ECO_REPAIRED = $(ECO_WORK)/repaired3.odb
+else
 ECO_REPAIRED = $(ECO_WORK)/repaired2.odb
+endif
 else
 ECO_REPAIRED = $(ECO_WORK)/repaired.odb
 endif
