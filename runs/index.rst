@@ -446,6 +446,98 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 
      - ``release.rst``
+   * - R49
+     - grade layout with an SRAM trunk, routed timing
+     - +0.556
+     - 0
+     - +0.135
+     - 
+     - 
+     - 
+     - ``grade_125_trunk.rst``
+   * - R50
+     - grade layout, soft-bit lead 0.8 ns, routed timing
+     - +0.624
+     - 0
+     - +0.139
+     - 
+     - 
+     - 
+     - ``grade_125_trunk.rst``
+   * - R51
+     - R50, grade sign-off, SIGNOFF FAIL (clock slew, load)
+     - +0.624
+     - 0
+     - +0.139
+     - 
+     - 0
+     - 570,410
+     - ``grade_125_trunk.rst``
+   * - R52
+     - grade layout, own leaves for far registers, stopped in the routed
+       stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``grade_125_trunk.rst``
+   * - R53
+     - clean clone of ab34a12 with the make ordering, ``make -j2
+       release``
+     - +0.769, +0.769, +0.609
+     - 0
+     - +0.131, +0.130, +0.139
+     - 
+     - 0
+     - 
+     - ``release.rst``
+   * - R54
+     - grade layout, repeaters for clock slew, stopped in the routed stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``grade_125_trunk.rst``
+   * - R55
+     - grade layout, leaves moved at the tree stage, routed timing
+     - +0.270
+     - 0
+     - +0.131
+     - 
+     - 
+     - 
+     - ``grade_125_trunk.rst``
+   * - R56
+     - grade layout, leaf moved in the second round, routed timing
+     - +0.439
+     - 0
+     - +0.132
+     - 
+     - 
+     - 
+     - ``grade_125_trunk.rst``
+   * - R57
+     - grade layout with the fix round, routed timing
+     - +0.630
+     - 0
+     - +0.139
+     - 
+     - 
+     - 
+     - ``grade_125_trunk.rst``
+   * - R58
+     - R57, grade sign-off, SIGNOFF PASS
+     - +0.630
+     - 0
+     - +0.139
+     - 
+     - 0
+     - 571,322
+     - ``grade_125_trunk.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -591,3 +683,7 @@ SIGNOFF PASS at the release bars, and the grade passed 29 checks and
 failed only its goals, on the open clock spread. The own checks passed 16
 of 16, 20 of 20, 20 of 20 and 4 of 4. Its figures are in the three
 configurations' columns of the row, in the order 2.0, 2.1, grade.
+R49 to R58 are the grade's layouts and sign-off runs with an SRAM clock
+trunk (``grade_125_trunk.rst``), and R53 is ``make -j2 release`` from a
+clean clone of commit ab34a12 with the make ordering of release 3.1
+(``release.rst``), whose figures are in the order 2.0, 2.1, grade.

@@ -20,20 +20,20 @@ ambd_125,bench_candidate_latency,194
 ambd_125,bench_overlap_end_ns,148372
 ambd_125,bench_overlap_start_ns,123812
 ambd_125,bench_subframe_cycles,12288
-ambd_125,cell_area_um2,572363
+ambd_125,cell_area_um2,571322
 ambd_125,core_area_um2,2.81681e+06
 ambd_125,die_area_um2,2.92326e+06
 ambd_125,excepted_endpoints,1250
 ambd_125,exceptions,25
-ambd_125,hold_slack_ns,0.139374
+ambd_125,hold_slack_ns,0.139294
 ambd_125,max_delays_ns,8
 ambd_125,period_ns,8
-ambd_125,power_mw,42.5811
-ambd_125,setup_slack_ns,0.609164
+ambd_125,power_mw,42.8517
+ambd_125,setup_slack_ns,0.629529
 ambd_125,subframe_time_ns,98304
 ambd_125,synth_cells,24747
 ambd_125,timed_endpoints,43489
-ambd_125,wire_length_um,2.32718e+06
+ambd_125,wire_length_um,2.40199e+06
 ambd_2_1,bench_candidate_latency,194
 ambd_2_1,bench_overlap_end_ns,161268
 ambd_2_1,bench_overlap_start_ns,134559

@@ -211,9 +211,17 @@ max    = 1326.79
 # Goals kept from revision 2.0
 # ---------------------------------------------------------------------------
 
-# The goals that do not depend on the period. Revision 2.0's setup margin
-# of 0.50 ns is left out, since 8.00 ns leaves no room for it: setup is
-# held to the limits' bar.
+# Revision 2.0's goals. The grade's layout of run R47 met the setup
+# margin at 8.00 ns with +0.609 ns.
+
+# Setup margin kept over the bar for the SRAM read paths
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.50
+
+[[goal]]
+figure = "setup_slack_mbist_slow_1p08V_125C_ns"
+min    = 0.50
 
 # Hold at the fast corner in every mode
 [[goal]]
