@@ -442,7 +442,8 @@ with its fix and the test or run that covers it.
        A layout with a spread of 0.16 ns would still pass.
      - Medium
      - The goals are carried into ``signoff/ambd_125.toml``. Revision
-       2.0's setup margin of 0.50 ns is left out with its reason.
+       2.0's setup margin of 0.50 ns is left out with its reason in
+       release 3.0 and restored in release 3.1 (TR-4).
      - Sign-off goals check of the grade. In R47 hold, power and cell
        area meet theirs, and the clock spread (0.173 ns) is open in
        ``signoff/pending``
@@ -479,8 +480,8 @@ finding, with its fix and the test or run that covers it.
        where a trunk net clocks anything else, or where a lead falls under
        its bound. Section 14.3 limits the three-level rule to releases 2.0
        and 2.1.
-     - ``make sram-trunk`` and ``sram-trunk-fault`` in ``make
-       own-checks-125`` (R50, R55, R57)
+     - ``make sram-trunk`` and ``sram-trunk-fault``, by hand on R50 and
+       in ``make own-checks-125`` of the release run R59
    * - TR-2
      - The spread rests on the soft-bit reads staying above the routed
        stage's setup floor of 0.60 ns, since the stage cannot move a
@@ -495,7 +496,8 @@ finding, with its fix and the test or run that covers it.
        again on extracted wires, and the trunk stays outside the routed
        stage; that is left open as a weakness.
      - ``make timing-classes`` (worst read and spread of each layout),
-       sign-off goals ``setup_slack_*`` and ``clock_skew_ns`` (R56)
+       sign-off goals ``setup_slack_*`` and ``clock_skew_ns`` (R58,
+       R59)
    * - TR-3
      - Soft-bit SRAMs 4 to 7 cannot reach the 0.8 ns aim: the trunk to
        them is 2.4 mm long, and they reach 0.70 to 0.78 ns routed. Every
@@ -505,7 +507,7 @@ finding, with its fix and the test or run that covers it.
      - Section 14.3 gives that group an aim of at least 0.70 ns with its
        read slack, and ``sram-trunk`` bounds every soft-bit lead at
        0.65 ns.
-     - Flow log of the tree stage, ``make sram-trunk`` (R55)
+     - Flow log of the tree stage, ``make sram-trunk`` (R57, R59)
    * - TR-4
      - Section 14.3 numbered the steps of section 8.4.3 wrongly (step 5
        for the balancing of gated branches, which is step 4), the script's

@@ -341,47 +341,75 @@ and ``constraints/ambd_125_mbist.sdc``. The timing models carry the
 grade's own clock insertion delay, which the chip clock tree must balance
 in place of revision 2.1's.
 
-The following table gives what differs for the chip. The grade's figures
-come from its whole sign-off run R47 on the layout of run R46, and its
-idle power from ``make own-checks-125`` on the same layout in run R48.
+The following table gives what differs for the chip. Release 3.1's
+figures come from its whole sign-off run R58 on the layout of run R57,
+release 3.0's from R47 on R46's layout, and the idle power from ``make
+own-checks-125`` on the same layouts in the release runs R59 and R48.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Item
      - Revision 2.1
-     - 125 MHz grade
+     - Release 3.0
+     - Release 3.1
    * - ``clk_core``, functional and memory test modes
      - 8.70 ns (115 MHz)
+     - 8.00 ns (125 MHz)
      - 8.00 ns (125 MHz)
    * - Left inside the block, ``sb_*``
      - 2.79 ns
      - 2.09 ns
+     - 2.09 ns
    * - Left inside the block, ``res_*``
      - 4.54 ns
+     - 3.84 ns
      - 3.84 ns
    * - Output delay of ``mbist_done`` and ``mbist_fail``
      - 4.35 ns
      - 4.00 ns
+     - 4.00 ns
    * - Bound on asynchronous inputs and crossings
      - 8.70 ns
+     - 8.00 ns
      - 8.00 ns
    * - Memory test, 5,300 cycles at most
      - 46 us
      - 42.4 us
+     - 42.4 us
+   * - Mean register clock arrival, ``clk_core``, slow / typ / fast
+     - 
+     - 2.010 / 1.272 / 0.848 ns
+     - 1.675 / 1.061 / 0.712 ns
+   * - Mean register clock arrival, ``clk_apb``, slow / typ / fast
+     - 
+     - 1.141 / 0.701 / 0.444 ns
+     - 1.021 / 0.634 / 0.409 ns
+   * - SRAM clock arrival, slow corner
+     - 
+     - 0.96 to 1.67 ns
+     - 0.86 to 1.42 ns
+   * - Register clock spread, slow corner
+     - 0.144 ns
+     - 0.173 ns
+     - 0.120 ns
    * - Power-virus window power
      - 38.67 mW, 32.2 mA at 1.2 V
      - 42.58 mW, 35.5 mA at 1.2 V
+     - 42.85 mW, 35.7 mA at 1.2 V
    * - Static drop at the power-virus power, VDD and VSS
      - 0.25%, 0.26%
      - 0.29%, 0.30%
+     - 0.28%, 0.29%
    * - Idle power between subframes
      - 2.57 mW
      - 2.75 mW
+     - 3.10 mW
    * - Sign-off run
      - R34
      - R47, R48 (SIGNOFF OPEN, section 9)
+     - R58, R59 (SIGNOFF PASS)
 
 The port budgets of section 6 are kept in nanoseconds, because the
 neighbours' logic does not speed up with the clock. The soft-bit budget of
@@ -397,7 +425,20 @@ own drop, 3.62 mV at most (VSS).
 The memory test of section 7.2 runs with ``clk_core`` at 125 MHz, and scan
 capture cycles use the paths that the functional mode times at 125 MHz.
 The scan chains are stitched in the grade's own layout, so scan patterns
-must be generated on its netlist. The grade holds 7,467 ``sg13g2_decap_8``
-and 2,305 ``sg13g2_decap_4`` in place of the counts of section 4, and the
-same bank of 299 spare cells and 99 tie cells as section 8 gives. The
-kit's density rules of section 2 were not run on the grade's GDS.
+must be generated on its netlist. Release 3.1 holds 7,469
+``sg13g2_decap_8`` and 2,380 ``sg13g2_decap_4`` in place of the counts of
+section 4, and the same bank of 299 spare cells and 99 tie cells as
+section 8 gives. The kit's density rules fail on the grade's GDS as on
+release 2.0's, since no release holds fill, and Metal5 misses its global
+minimum by 0.10 points as well (``runs/grade_125_trunk.rst``, section 5).
+
+Release 3.1 changes the grade's clock tree and nothing else that the chip
+sees: the RTL, pins, outline, supply taps, port budgets and constraints
+are release 3.0's. The SRAM clock pins hang on a trunk of their own from
+``clk_core`` (AMBD Design Specification, section 14.3), so the register
+tree is 0.3 ns shorter and the timing views carry the new insertion delay
+of each clock pin, which the chip clock tree must balance in place of
+release 3.0's. The arrivals in the table are those that the port delays of
+``build/handoff_125`` count from. The layout, netlist, abstract, timing
+views, parasitics and scan chains are new and replace release 3.0's
+whole.

@@ -2668,9 +2668,9 @@ The tree is built in four parts:
    on its leaf after the gates are balanced: 0.8 to 0.9 ns for soft-bit
    SRAMs 0 to 3, at least 0.70 ns for soft-bit SRAMs 4 to 7, which the
    trunk cannot reach sooner (below), and 0.3 to 0.4 ns for the survivor
-   and FIFO SRAMs. A leaf that
-   comes too early gets delay cells ahead of it, one that comes too late
-   takes the size that makes it earliest, and the log gives each lead.
+   and FIFO SRAMs. A leaf that comes too early gets delay cells ahead of
+   it, one that comes too late takes the size that makes it earliest, and
+   the log gives each lead.
 
 The repeater spacing was chosen at the tree stage. With 250, 320, 400, 500
 and 600 um the far group (soft-bit SRAMs 4 to 7, 2.4 mm of path) reached
@@ -2705,10 +2705,16 @@ revision 2.0, since the goals of the grade keep revision 2.0's setup
 margin of 0.50 ns. The routing of a round's changes widens the spread:
 from 0.12 to 0.144 ns in release 2.0 (R19), from 0.121 to 0.173 ns in R39
 and from 0.145 to 0.161 ns in the second round of R41. The widest of
-these, 0.052 ns, is the allowance, so the spread must come to 0.098 ns or
-less before routing for 0.15 ns after it. The step's aim of 0.12 ns is
-kept, since the second round measures again on the first round's wires and
-its own routing widened by 0.016 ns (R41) and 0.001 ns (R49).
+these, 0.052 ns, would be the allowance of a single round, whose spread
+would have to come to 0.098 ns or less before routing. The second round
+measures again on the first round's routed wires, so only its own routing
+counts, which widened the spread by 0.016 ns (R41) and 0.001 ns (R49), and
+the step's aim of 0.12 ns is kept. Where a late register's gate has at
+least 2.0 ns of enable slack, the step may size the buffer above that gate
+(``CLOCK_SKEW_GATE_SLACK``). The APB gates' enables have a 20 ns period,
+and in R47 the latest APB registers sat behind the gate of ID 2 on a
+``sg13g2_buf_1`` leaf that the step could not touch. R57 ends at 0.120 ns
+on ``clk_core`` and 0.105 ns on ``clk_apb``.
 
 A fix round follows on the second round's routed and extracted wires
 (``ECO_FIX = 1``). It neither balances nor recovers power. It repairs slew
@@ -2727,10 +2733,6 @@ one leaf before the second round's balance (R56) left soft-bit SRAM 3's
 read at +0.439 ns: in both the repairs that followed changed. The two
 rounds are therefore kept as in R50, and the fix round changes only what
 it must.
-Where a late register's gate has at least 2.0 ns of enable slack, the step
-may size the buffer above that gate (``CLOCK_SKEW_GATE_SLACK``). The APB gates' enables
-have a 20 ns period, and in R47 the latest APB registers sat behind the
-gate of ID 2 on a ``sg13g2_buf_1`` leaf that the step could not touch.
 
 The tree is judged at the tree stage and at global route by ``make
 timing-classes-stage`` (the worst path of each class, each SRAM's lead and

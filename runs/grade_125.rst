@@ -311,7 +311,8 @@ the sign-off's bounds in every mode and corner. What would remove it is a
 tree in which the SRAM clock pins have a trunk of their own from the root,
 built before the register tree, so that the capture gates keep room on the
 trunk nets. That is a change of the tree stage, not of the RTL, and it was
-not tried.
+not tried for release 3.0. Release 3.1 builds it
+(``runs/grade_125_trunk.rst``).
 
 5 Releases 2.0 and 2.1
 ======================

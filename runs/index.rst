@@ -538,6 +538,16 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 571,322
      - ``grade_125_trunk.rst``
+   * - R59
+     - clean clone, ``make -j2 release`` of three configurations, SIGNOFF
+       PASS for 2.0, 2.1 and 3.1
+     - +0.769, +0.769, +0.630
+     - 0
+     - +0.131, +0.130, +0.139
+     - 
+     - 0
+     - 
+     - ``release.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -677,7 +687,7 @@ the memory-test mode. No run has the number R45, which was a release run
 stopped in its first minute when R43's missing decaps were found.
 R48 is ``make release`` of the three configurations from a clean clone of
 commit a36ffa1, followed by ``make handoff-all`` and ``make
-handoff-all-125`` (``release.rst``, section 2): all six files of
+handoff-all-125`` (``release.rst``, section 3): all six files of
 ``runs/release_digests.txt`` came out equal, releases 2.0 and 2.1 gave
 SIGNOFF PASS at the release bars, and the grade passed 29 checks and
 failed only its goals, on the open clock spread. The own checks passed 16
@@ -686,4 +696,10 @@ configurations' columns of the row, in the order 2.0, 2.1, grade.
 R49 to R58 are the grade's layouts and sign-off runs with an SRAM clock
 trunk (``grade_125_trunk.rst``), and R53 is ``make -j2 release`` from a
 clean clone of commit ab34a12 with the make ordering of release 3.1
-(``release.rst``), whose figures are in the order 2.0, 2.1, grade.
+(``release.rst``), whose figures are in the order 2.0, 2.1, grade. R59 is
+``make -j2 release`` of the three configurations from a clean clone of
+commit e6034b0, followed by ``make handoff-all`` and ``make
+handoff-all-125`` (``release.rst``, section 2): all six files came out
+equal to ``runs/release_digests.txt``, all three configurations gave
+SIGNOFF PASS at the release bars, and the own checks passed 16 of 16, 24
+of 24, 24 of 24 and 4 of 4.

@@ -1,6 +1,6 @@
-=======================================================================================
-Releases from a Clean Clone (R9, R11, R16, R18, R21, R22, R24, R26, R27, R31, R32, R34)
-=======================================================================================
+=======================================
+Releases from a Clean Clone (R9 to R59)
+=======================================
 
 Each release is checked by running ``make signoff`` and then ``make
 handoff-all`` in a clean clone of its commit, with an empty build folder
@@ -52,7 +52,7 @@ the nets that the ECO changed marked in green, and
 (yellow) and the changed nets close up.
 
 The release commit is c362586. ``make release`` from a clean clone of it
-(run R31, section 4) rebuilt release 2.0's layout byte for byte and
+(run R31, section 5) rebuilt release 2.0's layout byte for byte and
 revision 2.1's layout equal to that of sign-off run R30 (files of commit
 f661c09), and gave **SIGNOFF PASS** at the release bars, with nothing
 open, the lock, frozen and record checks included. The project's own
@@ -113,7 +113,7 @@ and demands ``mbist_done`` exactly one test length after the second pulse
 with six errors and passes on revision 2.1's, and it passes at gate level
 on both of revision 2.1's netlists in sign-off. A clean clone of release
 2.0's commit de4f653 still rebuilds release 2.0, since ``make release``
-there gave SIGNOFF PASS with R19's layout byte for byte (R32, section 5).
+there gave SIGNOFF PASS with R19's layout byte for byte (R32, section 6).
 
 Release 2.1 was signed off by every check of the sign-off command at the
 release bars, frozen, equiv and rtl included (R31), by ``make
@@ -194,7 +194,7 @@ testbench of release 1.1 gains the runs ``rows`` and ``restart`` and
 changes its test pins off the clock edge (``runs/testbench_2_0.rst``).
 
 The release commit is de4f653. ``make release`` from a clean clone of it
-(run R26, section 4) built the layout of sign-off run R19
+(run R26, section 7) built the layout of sign-off run R19
 (``runs/signoff_r19.rst``) byte for byte and gave **SIGNOFF PASS** at the
 release bars, with nothing open, the lock check, every goal and the
 record check included. The project's own checks then passed 16 of 16, and
@@ -305,7 +305,7 @@ changes the layout flow only, with Metal5 straps at rail ends by SRAMs and
 round the supply taps and the clock-tree cells spread, so that the drop
 map's hot-spot rule names no tile. A checkout of c448ab4 rebuilds it, since
 ``make signoff`` in a clean clone of it gave SIGNOFF PASS with R10's
-figures again after release 2.0 (run R27, section 9). Its figures come
+figures again after release 2.0 (run R27, section 12). Its figures come
 from sign-off run R10 (``runs/signoff_r10.rst``), which gave **SIGNOFF
 PASS** on the layout of commit 2a1a075 (RTL frozen at 2752f8d), and
 section 9 records one ``make signoff`` and one ``make handoff-all`` from a
@@ -314,7 +314,73 @@ clean clone of c448ab4 (run R11) with the same figures. Release 1.0
 2752f8d, differed in the flow alone. Release 1.1 clears the last tiles
 that the drop map's hot-spot rule named there (``runs/ir_hotspots.rst``).
 
-2 Release 3.0, the 125 MHz grade, with releases 2.0 and 2.1 (R48)
+2 Release 3.1, the 125 MHz grade signed off, with releases 2.0 and 2.1 (R53, R59)
+=================================================================================
+
+``make -j2 release`` ran in one call in a clean clone of commit e6034b0
+beside the project's folder, with the build folder an empty folder under
+``/var/cache`` and an empty home folder (R59). It took 46 minutes: the
+three layouts, two stages side by side, then the whole sign-off at the
+release bars on the three configurations side by side, then the four sets
+of own checks. ``make handoff-all`` and ``make handoff-all-125`` then
+wrote and checked the views of release 2.1 and of the grade.
+
+.. code-block:: text
+
+   PASS  goals        20 of 20 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ambd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  frozen       11 of 11 items passed, 563 s
+   PASS  goals        25 of 25 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ambd_2_1: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        21 of 21 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ambd_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   ...
+   PASS 6 of 6 files equal the record
+   16 passed, 0 failed       (own-checks-2-0)
+   24 passed, 0 failed       (own-checks-2-1)
+   24 passed, 0 failed       (own-checks-125)
+   4 passed, 0 failed        (own-checks-release)
+
+``make release-digests`` found all six files of
+``runs/release_digests.txt`` equal: release 2.0's and revision 2.1's as in
+R19 and R30, and the grade's as in R57. The grade's figures equal R58's
+(setup +0.630 ns, hold +0.139 ns, power 42.85 mW), and the record check
+compared all three configurations with their rows of ``runs/signoff.csv``.
+Revision 2.1's and the grade's own checks now include the four proofs for
+mutant 103, and the grade's ``sram-trunk`` and its fault target in place of
+the capture-gate levels. The grade's idle power was 3.104 mW against its
+bound of 12.143 mW, 0.36 mW above release 3.0's for the trunk's buffers.
+``make ir-tiles`` on R58, the grade's sign-off run of the same layout,
+leaves no hot-spot tile (54 candidate tiles, all cleared, at most 4
+clock-tree cells in a tile), and its fault target failed both bad copies.
+``make handoff-all`` and ``make handoff-all-125`` then wrote and
+checked the views of revision 2.1 and of the grade from their runs, exit 0
+for both in 14 minutes. The grade's views count their port delays from
+mean register clock arrivals of 1.675, 1.061 and 0.712 ns on ``clk_core``
+and 1.021, 0.634 and 0.409 ns on ``clk_apb`` at the slow, typical and fast
+corners (release 3.0: 2.010, 1.272, 0.848 and 1.141, 0.701, 0.444 ns). The grade's drop map is ``doc/img/ir_map_125_r58.png``, copied
+from ``build/ambd_125/ir/ir_map.png`` of R58.
+
+Releases 2.0, 2.1 and 3.1 are therefore rebuilt and signed off at commit
+e6034b0. The commits after it change only documents.
+
+R53 checked the make ordering before the grade's new tree was laid. In a
+clean clone of commit ab34a12 with the changes of commits e6d38cc and
+92defee, ``make -j2 release`` finished in one call in 54 minutes, where
+R48's first call had stopped after 9. Releases 2.0 and 2.1 gave SIGNOFF
+PASS at the release bars, the grade of release 3.0 failed only its goals
+on the open clock spread as in R48, ``make release-digests`` found the six
+files equal, and the own checks passed 16, 20, 20 and 4 of their targets.
+
+Release 3.0's grade is commit a36ffa1, whose layout files had the digests
+``3edfe3422a69c8e1...`` (DEF) and ``30b05ce1c71cce88...`` (GDS, time
+stamps cleared), as R48 rebuilt them. That commit still builds it.
+
+3 Release 3.0, the 125 MHz grade, with releases 2.0 and 2.1 (R48)
 =================================================================
 
 ``make release`` ran in a clean clone of commit a36ffa1 beside the
@@ -379,7 +445,7 @@ Releases 2.0 and 2.1 are therefore rebuilt and signed off at commit
 a36ffa1, and release 3.0 is declared there with the clock-spread goal as
 its one miss (``runs/grade_125.rst``, section 4).
 
-3 Releases 2.0 and 2.1 as frozen design and ECO (R34)
+4 Releases 2.0 and 2.1 as frozen design and ECO (R34)
 =====================================================
 
 From commit b7a72b2 the repository keeps release 2.0 as the frozen design
@@ -432,7 +498,7 @@ include the four proofs for mutant 2 of revision 2.1's draw
 therefore rebuilt and signed off at commit c817cbb. Commits de4f653 and
 c362586 first released them.
 
-4 Release 2.1 (R31)
+5 Release 2.1 (R31)
 ===================
 
 Release 2.1 is commit c362586. ``make release`` ran in a clean clone of it
@@ -501,7 +567,7 @@ simulation passed all twelve testbench runs, the new ``restart`` included,
 on the synthesized and the final netlists. Revision 2.1 is therefore
 released at commit c362586 (section 1.1).
 
-5 Release 2.0 rebuilt (R32)
+6 Release 2.0 rebuilt (R32)
 ===========================
 
 ``make release`` ran in a clean clone of commit de4f653 beside the
@@ -513,7 +579,7 @@ Its DEF equals R19's byte for byte and its GDS gives the recorded digest
 with the time stamps cleared, so release 2.0's commit still rebuilds
 release 2.0.
 
-6 Release 2.0 (R26)
+7 Release 2.0 (R26)
 ===================
 
 Release 2.0 is commit de4f653. ``make release`` ran in a clean clone of it
@@ -551,7 +617,7 @@ gate-level simulation passed all twelve testbench runs on the synthesized
 and the final netlists, and coverage was 99.60% of lines and 98.97% of
 branches. Revision 2.0 is therefore released at commit de4f653 (section 1.2).
 
-7 Revision 2.0 (R24)
+8 Revision 2.0 (R24)
 ====================
 
 ``make release`` ran in a clean clone of commit dc9e117, with an empty
@@ -573,7 +639,7 @@ reason changes nothing here. ``make own-checks``, which ``make release``
 does not reach after a failed sign-off, was then run in the same clone and
 passed 16 of 16 in 12 minutes, the stand-ins for the mutants included.
 
-8 Revision 2.0 (R21, R22)
+9 Revision 2.0 (R21, R22)
 =========================
 
 ``make release`` ran in a clean clone of commit ab93156, which holds the
@@ -606,8 +672,8 @@ check had nothing to compare in either clone, which holds no lock beside
 it; in the project's folder it passed in R19. Revision 2.0 is therefore
 still not released.
 
-9 Revision 2.0 (R18)
-====================
+10 Revision 2.0 (R18)
+=====================
 
 ``make release`` ran in a clean clone of commit c9f7510, which holds the
 flow of 815f766 (the clock spread narrowed after routing) and the RTL of
@@ -637,7 +703,7 @@ bench catches the collar and address mutants in a sign-off run, but does
 not count at a release. Revision 2.0 is therefore still not released
 at that point.
 
-10 Revision 2.0 (R16)
+11 Revision 2.0 (R16)
 =====================
 
 ``make release`` ran in a clean clone of commit 0da9d31, which holds the
@@ -663,7 +729,7 @@ At a release the extra bench does not count, so the mutation check takes
 the locked testbench's 25 of 30, and an open item fails instead of being
 listed. Revision 2.0 is therefore not released.
 
-11 Release 1.1 (R11, R27)
+12 Release 1.1 (R11, R27)
 =========================
 
 R27 is ``make signoff`` in a clean clone of commit c448ab4, made after
@@ -742,7 +808,7 @@ handoff-all``: ``make prove-origin`` was last run on the frozen RTL for
 R8, and ``make timing-record`` and ``make ir-tiles`` were run on R10 in
 the project's folder only.
 
-12 Release 1.0 (R9)
+13 Release 1.0 (R9)
 ===================
 
 Release 1.0 is commit 879da3b. A clean clone of it, with an empty build
