@@ -27,7 +27,7 @@ CHECK_DESIGN ?= design.json
 
 .PHONY: all tables cases test-model bench bench-2-1 mutants mutants-2-1 early place-checks ci \
         signoff release own-checks own-checks-2-0 own-checks-2-1 own-checks-release \
-        ir-map handoff-all handoff-all-2-0 clean
+        ir-map handoff-all clean
 
 all: final final-2-1 final-125
 
@@ -161,10 +161,6 @@ ir-map:
 # Views of revision 2.1, the current release, from its last sign-off run
 handoff-all:
 	$(MAKE) --no-print-directory handoff check-handoff $(REV_VARS)
-
-# Views of release 2.0 from its last sign-off run
-handoff-all-2-0:
-	$(MAKE) --no-print-directory handoff check-handoff HANDOFF_DIR=$(BUILD)/handoff_2_0
 
 clean:
 	rm -rf $(BUILD)/*

@@ -20,6 +20,16 @@ SDC_PREFIX      ?= constraints/ambd_
 # layout is taken as it stands and never remade from here
 HANDOFF_LAYOUT = $(abspath $(LAYOUT_DIR))
 
+# Release 2.0 breaks two rules of the memory test's restart (AMBD Interface
+# Specification, section 7.2) and is kept only as the base of revision 2.1's
+# ECO, so no view is written from its layout
+HANDOFF_REFUSED ?= build/final
+ifneq ($(filter handoff check-handoff handoff-match-fault $(HANDOFF_DIR)/%,$(MAKECMDGOALS)),)
+ifeq ($(HANDOFF_LAYOUT),$(abspath $(HANDOFF_REFUSED)))
+$(error handoff: $(LAYOUT_DIR) is release 2.0's layout, which breaks the memory test's restart rules and is not handed off; make handoff-all writes revision 2.1's views and make handoff-all-125 the grade's)
+endif
+endif
+
 HANDOFF_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                $(foreach sram,$(HANDOFF_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
