@@ -317,15 +317,18 @@ its fix and the test or run that covers it.
      - Bench run restart, which fails on release 2.0's RTL and on each
        half of the fix removed (``runs/testbench_2_1.rst``)
    * - ER-3
-     - The locked SRAM models' March C- checker reports an error when a
-       restart's first write at address 0 meets the write that the aborted
-       test was due to make there, for pulses 1,537 and 4,607 cycles after
-       the first (start of M2, end of M4). The design is right, and the
-       models cannot tell the two tests apart.
+     - For a second pulse 1,537 or 4,607 cycles after the first (start of
+       M2, end of M4), the sequencer still makes the aborted test's read at
+       address 0 in the cycle of the pulse, so the restarted test's first
+       write, 0 at address 0, is also the write that the aborted element is
+       due to make there. The design is right.
      - Minor
-     - None in the design. The restart run keeps its pulses off these two
-       offsets, and the record lists it as a limit of the models.
-     - The review's sweep of every offset
+     - None in the design. The SRAM models' March C- check keeps both
+       readings of that write until the next access: a read 1 at address 1
+       (M2) or a read 0 at address 0 (M5) continues the aborted test, and a
+       write of 0 at address 1 the restarted one. Any other access fails.
+     - Not covered by a committed run, since the locked restart run keeps
+       its pulses off these two offsets
    * - ER-4
      - ``mbist_mode`` low for one or two cycles in the last four cycles of
        a test stops the sequencer, yet ``mbist_done`` still rises at the

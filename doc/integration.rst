@@ -33,8 +33,7 @@ abstract gives them.
 The following table lists the views handed over. ``make handoff-all``
 writes revision 2.1's into ``build/handoff`` from its layout
 (``build/revision_2_1/final``) and its last whole sign-off run
-(``build/signoff/ambd_2_1``), with a README that lists each file, and
-``make handoff-all-2-0`` writes release 2.0's into ``build/handoff_2_0``.
+(``build/signoff/ambd_2_1``), with a README that lists each file.
 ``make handoff-all-125`` writes the 125 MHz grade's into
 ``build/handoff_125`` (section 10).
 

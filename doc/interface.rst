@@ -619,13 +619,6 @@ the end for one that rises one cycle before it. A core reset clears
 ``mbist_done`` and ``mbist_fail``. ``mbist_mode`` must stay at 1 for the
 whole test: lowering it stops the test, and a new pulse must follow.
 
-Release 2.0 (the frozen design, without revision 2.1's patch) differs in
-one case. A pulse that rises 5 or 6 cycles before ``mbist_done`` would rise
-restarts the sequencer, but ``mbist_done`` rises at the end of the first
-test and stays at 1, so ``mbist_fail`` is not final when it rises. A pulse
-that rises 1 to 3 cycles before the end gives a ``mbist_done`` pulse of 1
-to 3 cycles before the second test.
-
 The soft-bit and result ports must be idle in this mode, and the memories'
 contents are lost: a core reset must follow before functional use.
 

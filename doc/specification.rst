@@ -2278,22 +2278,16 @@ the edge, and the 1.9 ns that remain are not enough to carry 32 or 64 bits
 across the die to a central comparator. Only a done bit and a fail bit from
 each collar travel to the controller, through registers.
 
-A start pulse clears every collar's done and fail bits, and from revision
-2.1 so does every cycle of element 0, which reads nothing. A collar's read
-pipeline carries each read's last-read flag through two registers
-(``read_last``, then ``check_last``) before it sets done, and a restart does
-not empty them. In release 2.0 a restart in the cycle of the last read of
-element 5 (or the cycle after it) left that flag in the pipeline, and it set
-done one or two cycles after the clear, so ``mbist_done`` rose at the end
-of the first test and stayed at 1. Element 0 lasts 512 cycles, far longer
-than the pipeline, so the restarted test now begins with clear collars.
-The same holds for a failing read of the aborted test: in release 2.0 a
-restart in its cycle or the cycle after it let the read set ``fail`` after
-the clear, so a clean restarted test could report a failure that only the
-aborted test saw.
-The controller's done is also held at 0 in the cycle of a start pulse,
-whose clear reaches the collars only at the next edge; in release 2.0 a
-pulse arriving in that cycle gave a ``mbist_done`` pulse of one cycle.
+A start pulse clears every collar's done and fail bits, and so does every
+cycle of element 0, which reads nothing. A collar's read pipeline holds
+each read for two cycles (``read_done`` and ``read_last``, then ``check``
+and ``check_last``) before it can set fail or done, and a restart does not
+empty it. Element 0 lasts 512 cycles, far longer than
+the pipeline, so a read of the aborted test that is still in the pipeline
+sets neither bit for the restarted test, which begins with clear collars.
+The controller's done is held at 0 in the cycle of a start pulse, whose
+clear reaches the collars only at the next edge. Revision 2.1's patch
+adds the clear through element 0 and this hold to release 2.0's RTL.
 
 12 Verification
 ===============

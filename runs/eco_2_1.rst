@@ -324,7 +324,9 @@ a6aa6e4).
 
 From commit b7a72b2 the repository keeps release 2.0 as the frozen design
 and revision 2.1 as an ECO on it. ``rtl/`` and ``tb/`` equal release 2.0's
-(commit de4f653), and so do the constraints, the flow settings and every
+(commit de4f653), except the SRAM models in ``tb/models``, which equal
+their locked copies from commit 168b3a0 (design review ER-3), and so do
+the constraints, the flow settings and every
 flow script that builds release 2.0's layout, and ``signoff/ambd.toml``,
 which signs off release 2.0's layout in ``build/final``. Two scripts that
 only report or draw keep their additions:

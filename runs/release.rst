@@ -17,8 +17,25 @@ R24 are ``make release`` for revision 2.0 before it passed.
 =================
 
 Releases 1.0, 1.1, 2.0 and 2.1 are commits 879da3b, c448ab4, de4f653 and
-c362586, and release 2.1 is the current release. The following
-subsections give each release's change and figures, the newest first.
+c362586, and the 125 MHz grade's releases 3.0 and 3.1 are in sections 2
+and 3. The following subsections give each release's change and figures,
+the newest first.
+
+Releases 2.1 and 3.1 are the ones offered for use. Releases 1.0, 1.1 and
+2.0 share release 2.0's memory test, which breaks two rules of the AMBD
+Interface Specification, section 7.2: a pulse that rises 5 or 6 cycles
+before the end of a test lets ``mbist_done`` rise at the first test's end
+and stay at 1 through the restarted test, with collars already cleared so
+that ``mbist_fail`` covers almost none of its reads (3 cycles before: a
+``mbist_done`` pulse of one cycle before the restarted test), and a pulse
+while ``mbist_done`` is 1 makes it fall at the fourth edge of ``clk_core``
+instead of the third. The first came from the collars' read pipeline,
+which the start pulse does not clear, and the second from a done that the
+controller did not hold at 0 in the pulse's cycle; revision 2.1's patch
+corrects both, and its ``restart`` run fails on release 2.0's RTL (design
+review ER-2). Release 2.0 is therefore kept only as the base of revision
+2.1's ECO: it is built and signed off as before, and the hand-off targets
+refuse its layout (``make handoff-all-2-0`` was removed).
 
 1.1 Release 2.1
 ---------------
@@ -141,9 +158,10 @@ The following items were open at release 2.1:
   Specification, section 7.2). A pulse within the synchronizer's setup and
   hold window of an edge may be taken one edge later (AMBD Design Review,
   ER-7). A drop of ``mbist_mode`` of one or two cycles near the end of a
-  test is outside the specified use and is not caught (ER-4). The locked
-  SRAM models' March C- checker misreads a restart at two offsets, which
-  the ``restart`` run avoids (ER-3). Scan patterns made on release 2.0
+  test is outside the specified use and is not caught (ER-4). The SRAM
+  models of that time rejected a legal restart at two offsets, which the
+  ``restart`` run avoids; the models that replaced them accept it (ER-3).
+  Scan patterns made on release 2.0
   must be generated again (ER-8). The ``restart`` run takes 71 to 73 s at
   gate level, the longest run of the bench there.
 - Mutant 2 of the draw (the last-read flag of one collar inverted) no

@@ -2,8 +2,9 @@
 Testbench of Revision 2.1
 ===============================
 
-Revision 2.1's testbench is release 2.0's (commit de4f653) with the run
-``restart`` rewritten. The run now judges the memory test's restart as the
+Revision 2.1's testbench is release 2.0's (``tb/ambd_tb.sv`` of commit
+de4f653) with the run ``restart`` rewritten; both use the SRAM models of
+``tb/models``. The run now judges the memory test's restart as the
 AMBD Interface Specification, section 7.2, states it for revision 2.1. A
 pulse while a test runs starts the test again, ``mbist_done`` stays at 0
 until the end of the last test started, one test length after its pulse,
