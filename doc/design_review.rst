@@ -330,14 +330,17 @@ its fix and the test or run that covers it.
      - Not covered by a committed run, since the locked restart run keeps
        its pulses off these two offsets
    * - ER-4
-     - ``mbist_mode`` low for one or two cycles in the last four cycles of
-       a test stops the sequencer, yet ``mbist_done`` still rises at the
-       normal end, and ``mbist_fail`` then holds only the last reads. Release
-       2.0 behaves the same.
+     - With ``mbist_mode`` low for one or two cycles starting three or four
+       cycles before ``mbist_done`` would rise, and back at 1 without a new
+       pulse, ``mbist_done`` rises at the normal end, and ``mbist_fail``
+       then holds only the one or two reads compared after the clear, which
+       empties the collars' done and fail flags but not their read
+       pipeline. Every release behaves so.
      - Minor
      - ``mbist_mode`` is a static test pin. The AMBD Interface
-       Specification, section 7.2, now says that it must stay at 1 for the
-       whole test and that a new pulse must follow a drop.
+       Specification, section 7.2: "``mbist_mode`` must stay at 1 for the
+       whole test. If it falls during a test, ``mbist_done`` and
+       ``mbist_fail`` are undefined until a core reset."
      - Not covered by the bench, as it lies outside the specified use
    * - ER-5
      - Removing metal fill beside the new wires lowers the local metal

@@ -219,7 +219,9 @@ and ``res_valid`` stays 0 until a record is posted. No port accepts a
 transfer while the logic behind it is in reset: ``sb_ready`` and
 ``res_valid`` are 0 while ``rst_core_n`` is asserted, and ``apb_pready`` is
 0 while ``rst_apb_n`` is asserted and in the first ``clk_apb`` cycle after
-the synchronized release.
+the synchronized release. An access under way when ``rst_apb_n`` is
+asserted waits and completes after the reset: a write takes effect, and a
+read returns the value after the reset.
 
 After ``rst_apb_n`` alone, the register defaults are copied to the core like
 any other change. A subframe accepted before that copy completes keeps the
@@ -385,7 +387,8 @@ reached by the worst inputs found and why the size-2 sum is saturated.
 -------------
 
 The following table lists the APB registers. Offsets are byte offsets from
-the block's base. A write to a read-only or unmapped offset, and a read of
+the block's base. Bits outside the listed fields read 0, and writes to them
+are ignored. A write to a read-only or unmapped offset, and a read of
 an unmapped offset, completes with ``apb_pslverr`` 1 and changes nothing;
 such a read returns 0. Every access completes in its first access cycle
 (``apb_pready`` is 1 outside reset). ``apb_prdata`` is registered at the end
@@ -409,14 +412,16 @@ of the setup phase.
      - ``REGION``
      - RW
      - 0x00000040
-     - [6:0] region size N in units. A write above 64 stores 64
+     - [6:0] region size N in units. A write of any 32-bit value above 64
+       stores 64
    * - 0x008
      - ``STATUS``
      - RO
      - 0x00000001
      - [0] ``cfg_busy``: set by a write to ``REGION`` or an ID register,
        cleared once the core holds the values (section 5.2).
-       [1] ``core_ready``: the core holds a valid configuration. Other bits 0
+       [1] ``core_ready``: the core holds a valid configuration, as it
+       stood at most 16 ``clk_apb`` cycles earlier
    * - 0x00C
      - ``DROPPED``
      - RO
@@ -441,6 +446,10 @@ of the setup phase.
 The counters are kept in the core and copied to the APB side continuously.
 A read returns a value that was current at most 16 ``clk_apb`` cycles
 earlier. After a core reset they read 0 once the copy has been refreshed.
+While ``rst_core_n`` is asserted the copy keeps the values from before the
+reset. After either reset the copy is refreshed within 16 ``clk_apb``
+cycles of the domain leaving reset, and after an APB reset it reads 0
+until then.
 
 5.2 Configuration transfer
 --------------------------
@@ -505,8 +514,9 @@ under way when the last read of ``STATUS`` returned ``cfg_busy`` 0 and
        therefore uses the values from before the write
    * - Subframe during a change
      - A subframe accepted while ``cfg_busy`` reads 1 uses the registers as
-       they stood at one ``clk_apb`` edge, so every register write applies
-       whole. Writes to several registers can apply one at a time
+       they stood at one ``clk_apb`` edge, at most 16 ``clk_apb`` cycles
+       before its acceptance, so every register write applies whole. Writes
+       to several registers can apply one at a time
    * - Write just after ``cfg_busy`` reads 0
      - Opens a new transfer under the same rules. Every transfer completes
        all four phases before the core raises the next request, so a
@@ -569,9 +579,9 @@ following tables give the two record formats.
 ----------------
 
 ``res_valid`` and ``res_data`` come from flip-flops. A record stays on the
-port until it is taken. The port delivers at most one record every two
-cycles, far above the rate at which records are posted (at most 97 in
-12,288 cycles). A stalled port never stops a candidate that has
+port until it is taken. Records can leave at consecutive edges, at most
+two in any four cycles, far above the rate at which records are posted (at
+most 97 in 12,288 cycles). A stalled port never stops a candidate that has
 started: a candidate starts only when the FIFO has room for every record
 that can still be posted. With ``res_ready`` held at 0, the decoder stops
 before the FIFO overflows, and ``sb_ready`` falls once both banks are full.
@@ -596,12 +606,15 @@ With ``mbist_mode`` at 1, a pulse of ``mbist_start`` runs a March C-
 test on all twelve SRAMs through their test ports at 115 MHz, using solid
 0 and 1 data backgrounds. The two-port FIFO SRAMs are written on port A and
 read on port B. The test starts once for each pulse of ``mbist_start`` that
-is 1 for at least one period of ``clk_core`` after at least one period at
+is 1 for at least two periods of ``clk_core`` after at least two periods at
 0, however long the pulse is, and never while ``mbist_start`` stays at 0.
+While ``mbist_mode`` is 0, ``mbist_start`` is ignored.
 ``mbist_done`` rises when every memory has finished and holds until
-``mbist_mode`` falls or a pulse starts a new test. ``mbist_fail`` is then
-1 if any read differed from its expected value. The test takes fewer than
-5,300 cycles of ``clk_core``. A pulse while a test runs starts the test again:
+``mbist_mode`` falls or a pulse starts a new test. After ``mbist_mode``
+falls, ``mbist_done`` is 0 from the next edge of ``clk_core``. While
+``mbist_done`` is 1, ``mbist_fail`` is 1 if any read differed from its
+expected value. The test takes fewer than 5,300 cycles of ``clk_core``.
+A pulse while a test runs starts the test again:
 ``mbist_done`` stays at 0 until the end of the last test started, which
 comes the test's whole length after that pulse, and ``mbist_fail`` is
 then final and tells of that test alone. ``mbist_start`` passes a
@@ -616,8 +629,10 @@ pulse that starts a test while ``mbist_done`` is 1 makes it fall at the
 third edge of ``clk_core`` after the pulse rises, which is one cycle after
 the end for a pulse that rises two cycles before it and two cycles after
 the end for one that rises one cycle before it. A core reset clears
-``mbist_done`` and ``mbist_fail``. ``mbist_mode`` must stay at 1 for the
-whole test: lowering it stops the test, and a new pulse must follow.
+``mbist_done`` and ``mbist_fail``. A core reset ends a pulse:
+``mbist_start`` still at 1 when the core domain leaves reset starts a test.
+``mbist_mode`` must stay at 1 for the whole test. If it falls during a
+test, ``mbist_done`` and ``mbist_fail`` are undefined until a core reset.
 
 The soft-bit and result ports must be idle in this mode, and the memories'
 contents are lost: a core reset must follow before functional use.
