@@ -548,6 +548,16 @@ record says otherwise. Each run has its record beside this file.
      - 0
      - 
      - ``release.rst``
+   * - R60
+     - clean clone of aff2067 (SRAM models updated), ``make -j2 release``
+       of three configurations, SIGNOFF PASS for 2.0, 2.1 and 3.1
+     - +0.769, +0.769, +0.630
+     - 0
+     - +0.131, +0.130, +0.139
+     - 
+     - 0
+     - 
+     - ``release.rst``
 
 R4 and R5 are the same layout (frozen RTL, commit 2752f8d), with the
 testbench of 4c51a9e and of 31737b6. R4 failed only the mutation score (25
@@ -702,4 +712,6 @@ commit e6034b0, followed by ``make handoff-all`` and ``make
 handoff-all-125`` (``release.rst``, section 2): all six files came out
 equal to ``runs/release_digests.txt``, all three configurations gave
 SIGNOFF PASS at the release bars, and the own checks passed 16 of 16, 24
-of 24, 24 of 24 and 4 of 4.
+of 24, 24 of 24 and 4 of 4. R60 repeats R59 from a clean clone of commit
+aff2067, whose SRAM models equal their locked copies, with the same
+results and layouts (``release.rst``, section 2).

@@ -1,5 +1,5 @@
 =======================================
-Releases from a Clean Clone (R9 to R59)
+Releases from a Clean Clone (R9 to R60)
 =======================================
 
 Each release is checked by running ``make signoff`` and then ``make
@@ -332,8 +332,8 @@ clean clone of c448ab4 (run R11) with the same figures. Release 1.0
 2752f8d, differed in the flow alone. Release 1.1 clears the last tiles
 that the drop map's hot-spot rule named there (``runs/ir_hotspots.rst``).
 
-2 Release 3.1, the 125 MHz grade signed off, with releases 2.0 and 2.1 (R53, R59)
-=================================================================================
+2 Release 3.1, the 125 MHz grade signed off, with releases 2.0 and 2.1 (R53, R59, R60)
+======================================================================================
 
 ``make -j2 release`` ran in one call in a clean clone of commit e6034b0
 beside the project's folder, with the build folder an empty folder under
@@ -385,6 +385,25 @@ from ``build/ambd_125/ir/ir_map.png`` of R58.
 
 Releases 2.0, 2.1 and 3.1 are therefore rebuilt and signed off at commit
 e6034b0. The commits after it change only documents.
+
+R60 repeated R59 from a clean clone of commit aff2067, whose SRAM models
+of ``tb/models`` equal their locked copies (design review ER-3) and whose
+hand-off targets refuse release 2.0's layout, with the build folder an
+empty folder under ``/var/cache`` and an empty home folder. ``make -j2
+release`` took 26 minutes in one call (exit 0): SIGNOFF PASS at the
+release bars for ambd (29 passed), ambd_2_1 (30 passed, frozen 11 of 11)
+and ambd_125 (29 passed), goals 20 of 20, 25 of 25 and 21 of 21, record
+19, 19 and 20, bench 16 of 16 and gatesim 24 of 24 in each, mutants 90%,
+86.7% and 86.7% with control mutants 95% as before. The lock check was not
+applicable there, since the clone lay outside the project's parent folder;
+run on the project's folder at the same commit it passed 3 of 3, 2 of 2
+and 3 of 3 items. ``make release-digests`` found all six files equal, so
+the three layouts are R59's, and the own checks passed 16 of 16, 24 of 24,
+24 of 24 and 4 of 4 (grade idle 3.104 mW, as in R59). ``make
+handoff-all`` and ``make handoff-all-125`` then wrote and checked both
+sets of views in 8.5 minutes (exit 0), the grade's port delays from the
+same clock arrivals as R59. CI on a clean clone of the same commit passed
+in 341 s.
 
 R53 checked the make ordering before the grade's new tree was laid. In a
 clean clone of commit ab34a12 with the changes of commits e6d38cc and
