@@ -421,7 +421,9 @@ of the setup phase.
      - [0] ``cfg_busy``: set by a write to ``REGION`` or an ID register,
        cleared once the core holds the values (section 5.2).
        [1] ``core_ready``: the core holds a valid configuration, as it
-       stood at most 16 ``clk_apb`` cycles earlier
+       stood at most 16 ``clk_apb`` cycles earlier. After an APB reset it
+       reads 0 until it is refreshed, within 16 ``clk_apb`` cycles of the
+       domain leaving reset
    * - 0x00C
      - ``DROPPED``
      - RO
